@@ -72,7 +72,7 @@ bits     field  meaning
 41:34    cand   candidate port, 0 to 255
 =======  =====  ===================================================
 
-The block deasserts ready while the core domain is in reset, during the slot table clear that follows it, when the lane's skid buffer is full, for one cycle for each configuration write, and when the history write buffers could otherwise overflow.
+The block deasserts ready while the core domain is in reset, during the slot table clear that follows it, when the lane's skid buffer is full, and for one cycle for each configuration write. The history write buffers are sized for the worst case and never stop the lanes.
 
 Slot of a request
 ~~~~~~~~~~~~~~~~~
@@ -98,7 +98,7 @@ Each slot holds an owner port, an inflight count (0 to 255) and the queue that p
 5. The slot is pinned: granted to the owner, count + 1.
 6. The slot is not pinned: the slot is pinned to the candidate with count 1 and the request's queue.
 
-A granted event is appended to its port's history list. ``ROOM_THRESHOLD`` is 16. The free entries of a port are its list size less its occupancy, where the occupancy counts entries appended (the tail assignment in the port's slice) and not yet popped. The room bit that a decision reads lags the occupancy by a fixed number of cycles, and ``ROOM_THRESHOLD`` covers every grant that can be in flight to one port in that time, so a list never holds more entries than its size. A port whose size is ``ROOM_THRESHOLD`` or less takes no event.
+A granted event is appended to its port's history list. ``ROOM_THRESHOLD`` is 16. The free entries of a port are its list size less its occupancy, where the occupancy counts entries appended (the tail assignment in the port's slice) and not yet popped. The room bit that a decision reads lags the occupancy by a fixed number of cycles, and ``ROOM_THRESHOLD`` covers every grant that can be in flight to one port in that time, so a list never holds more entries than its size. A port whose size is less than ``ROOM_THRESHOLD`` takes no event.
 
 Queue inflight count
 ~~~~~~~~~~~~~~~~~~~~
@@ -145,7 +145,7 @@ A request waits at most one cycle for the other lane and at most one cycle for a
 Unpin and credit lanes
 ----------------------
 
-Every completion gives exactly one credit report. Reports leave on either lane, two in a cycle whenever two or more are waiting, even when both come from one slice. ``sched_credN_valid`` is high for one cycle for each report, with no back-pressure. The order of reports is free, except that reports for one slot leave in the order of their decrements.
+Every completion gives exactly one credit report. Reports leave on either lane, two in a cycle whenever two or more are waiting, even when both come from one slice. ``sched_credN_valid`` is high for one cycle for each report, with no back-pressure. The order of reports is free, except that reports for one slot leave in the order of their decrements, lane 0 first when two leave in one cycle. A decrement that waits for its bank is issued at most 12 cycles later than it would be with the bank idle (eight cycles of wait, then the held request's empty slot reaches the bank).
 
 =======  =======  =========================================================
 bits     field    meaning
@@ -159,7 +159,7 @@ bits     field    meaning
 
 * Cause 00. The port's list gave its head entry, and the slot's count was decremented. The queue's inflight count is released by one.
 * Cause 01. The completion named a port whose list is empty. Nothing is popped or decremented.
-* Cause 10. The popped slot's count was already zero. It stays zero.
+* Cause 10. The popped slot's count was already zero. It stays zero, ``unpin`` is 0 and ``queue`` is the queue stored in the slot entry. With well-formed use this needs two ports whose rings overlap, which is a usage error: the rings of two ports must not overlap.
 * Cause 11. The popped history entry or the slot entry had a parity error. The entry was popped but the slot's count is unchanged.
 
 Mesh channel
@@ -211,7 +211,7 @@ Resets
 =================================================  ===============================================================
 while or after                                     behaviour
 =================================================  ===============================================================
-core reset                                         ready, response valid and credit valid are low. The slot table pipeline, history pointers, queue counts and the top's core logic are cleared. The FIFO and its pointers are kept.
+core reset                                         ready, response valid and credit valid are low. The slot table pipeline, queue counts, the top's core logic and every port record (base, size, pointers) are cleared, so each port has size 0 until it is configured again. The queue configuration words in the SRAMs, the FIFO and its pointers are kept.
 slot table clear (128 cycles after core reset)     ready stays low, nothing is popped from the FIFO, no credit is returned
 core reset alone                                   flits already sent wait in the FIFO and are processed after the clear. No initial credits are sent again.
 mesh reset                                         ``mesh_flit_credit`` is low. Flits offered are ignored. The FIFO is emptied on both sides.

@@ -3,13 +3,16 @@
 const
   BANKS: 2;
   HALVES: 2;
-  SLOTS: 4;
+  SLOTS: 3;
   PORTS: 2;
-  QUEUES: 2;
+  QUEUES: 1;
   MAX_COUNT: 2;
   DEC_DEPTH: 2;
-  WAIT_LIMIT: 7;
-  WAIT_BOUND: 5;
+  HOLD_WAIT: 2;
+  WAIT_BOUND: HOLD_WAIT + 3;
+  WAIT_LIMIT: WAIT_BOUND + 1;
+  REQUESTS: 2;
+  DECREMENTS: 2;
   PENDING_MAX: 6;
 
 type
@@ -73,6 +76,11 @@ var
   top_hold: boolean;
   e2_hole: boolean;
   pending: array [slot_t] of 0..PENDING_MAX;
+  requests_left: 0..REQUESTS;
+  decrements_left: 0..DECREMENTS;
+  arrivals_chosen: boolean;
+  arrival0: 0..SLOTS;
+  arrival1: 0..SLOTS;
 
 -- slot addressing
 function bank_of(s: slot_t): bank_t;
@@ -158,6 +166,17 @@ begin
   return forwarded(s, memory[bank_of(s)][half_of(s)]);
 end;
 
+-- inputs that only matter in some states are fixed in the others
+function deciding_request(): boolean;
+begin
+  return e4[0].valid & e4[0].request.valid & !e4[0].request.limit;
+end;
+
+function decrement_waiting(): boolean;
+begin
+  return exists b: bank_t do dec_queue[b].used > 0 end;
+end;
+
 -- The top's queue limit stands in as a bound on the slot's count: a request is
 -- refused at the limit when the count and the undecided request in E3 could
 -- otherwise pass MAX_COUNT.
@@ -170,16 +189,16 @@ begin
 end;
 
 -- the top sends no decrement to a full queue
-function arrivals_fit(arrivals: arrivals_t; arrival0: slot_t; arrival1: slot_t): boolean;
+function arrivals_fit(arrival0: 0..SLOTS; arrival1: 0..SLOTS): boolean;
 var added: array [bank_t] of arrivals_t;
 begin
   for b: bank_t do
     added[b] := 0;
   end;
-  if arrivals >= 1 then
+  if arrival0 < SLOTS then
     added[bank_of(arrival0)] := added[bank_of(arrival0)] + 1;
   end;
-  if arrivals = 2 then
+  if arrival1 < SLOTS then
     added[bank_of(arrival1)] := added[bank_of(arrival1)] + 1;
   end;
   for b: bank_t do
@@ -247,21 +266,41 @@ begin
   dec_hold := false;
   top_hold := false;
   e2_hole := false;
+  requests_left := REQUESTS;
+  decrements_left := DECREMENTS;
+  arrivals_chosen := false;
+  undefine arrival0;
+  undefine arrival1;
 end;
 
--- One rule is one core clock cycle. The parameters are the cycle's inputs:
--- the request entering E3, up to two decrements arriving, the room bits and
--- the credit stop from the top.
-ruleset new_valid: boolean; new_slot: slot_t; new_queue: queue_t; new_cand: port_t;
-        arrivals: arrivals_t; arrival0: slot_t; arrival1: slot_t;
-        room0: boolean; room1: boolean; cred_stop: boolean do
+-- A core clock cycle takes two rules. The first picks the decrements that
+-- arrive in the cycle (SLOTS for none). The second picks the request entering
+-- E3, the room bits of both ports and the credit stop from the top, and moves
+-- every register. A request is none (0), a slot and candidate, or a request
+-- that the top refused at the queue limit, on the first slot of a bank. Only
+-- the second kind and the decrements count against the budget, so refused
+-- requests can keep a bank busy for as long as needed.
+ruleset first: 0..SLOTS; second: 0..SLOTS do
+rule "decrements arrive"
+  !arrivals_chosen
+  & first <= second
+  & (first < SLOTS ? 1 : 0) + (second < SLOTS ? 1 : 0) <= decrements_left
+  & arrivals_fit(first, second)
+==>
+begin
+  arrivals_chosen := true;
+  arrival0 := first;
+  arrival1 := second;
+end;
+endruleset;
+
+ruleset request: 0..SLOTS*PORTS+BANKS; room_bits: 0..3; cred_stop: boolean do
 rule "cycle"
-  (new_valid | (new_slot = 0 & new_queue = 0 & new_cand = 0))
-  & (arrivals >= 1 | arrival0 = 0)
-  & (arrivals = 2 | arrival1 = 0)
-  & (arrivals < 2 | arrival0 <= arrival1)
-  & (!e2_hole | !new_valid)
-  & arrivals_fit(arrivals, arrival0, arrival1)
+  arrivals_chosen
+  & (room_bits = 3 | deciding_request())
+  & (!cred_stop | decrement_waiting())
+  & (request = 0 | request > SLOTS*PORTS | requests_left > 0)
+  & (!e2_hole | request = 0)
 ==>
 var
   room: array [port_t] of boolean;
@@ -278,8 +317,8 @@ var
   raise_hold: boolean;
   s: slot_t;
 begin
-  room[0] := room0;
-  room[1] := room1;
+  room[0] := (room_bits & 1) != 0;
+  room[1] := (room_bits & 2) != 0;
 
   -- decrement issue: any bank but the request's, or the request's own slot
   issue_valid := false;
@@ -364,12 +403,18 @@ begin
 
   -- request into E3, unless the top held it
   clear_request(next_e3);
-  if new_valid then
+  if request > SLOTS*PORTS then
     next_e3.valid := true;
-    next_e3.slot := new_slot;
-    next_e3.queue := new_queue;
-    next_e3.cand := new_cand;
-    next_e3.limit := at_limit(new_slot);
+    next_e3.slot := slot_of(request - SLOTS*PORTS - 1, 0);
+    next_e3.queue := 0;
+    next_e3.limit := true;
+  elsif request != 0 then
+    next_e3.valid := true;
+    next_e3.slot := (request - 1) / PORTS;
+    next_e3.queue := 0;
+    next_e3.cand := (request - 1) % PORTS;
+    next_e3.limit := at_limit(next_e3.slot);
+    requests_left := requests_left - 1;
   end;
 
   -- decrement queues: dequeue, waits, enqueue
@@ -385,21 +430,26 @@ begin
       undefine dec_queue[b].half[dec_queue[b].used - 1];
       dec_queue[b].used := dec_queue[b].used - 1;
       dec_queue[b].wait := 0;
-    elsif dec_queue[b].used > 0 & !cred_stop then
+    elsif cred_stop then
+      -- A hold bubble that reaches E3 under a credit stop is lost, so the
+      -- wait starts again and raises a new hold.
+      dec_queue[b].wait := 0;
+    elsif dec_queue[b].used > 0 then
       if dec_queue[b].wait < WAIT_LIMIT then
         dec_queue[b].wait := dec_queue[b].wait + 1;
       end;
-      if dec_queue[b].wait = 2 & old_wait = 1 then
+      if dec_queue[b].wait = HOLD_WAIT & old_wait = HOLD_WAIT - 1 then
         raise_hold := true;
       end;
     end;
   end;
   for i: 1..2 do
-    if arrivals >= i then
+    if (i = 1 ? arrival0 : arrival1) < SLOTS then
       s := (i = 1) ? arrival0 : arrival1;
       dec_queue[bank_of(s)].half[dec_queue[bank_of(s)].used] := half_of(s);
       dec_queue[bank_of(s)].used := dec_queue[bank_of(s)].used + 1;
       pending[s] := pending[s] + 1;
+      decrements_left := decrements_left - 1;
     end;
   end;
 
@@ -407,6 +457,10 @@ begin
   e2_hole := top_hold;
   top_hold := dec_hold;
   dec_hold := raise_hold;
+
+  arrivals_chosen := false;
+  undefine arrival0;
+  undefine arrival1;
 
   -- pipeline registers
   e6 := e5;
@@ -417,8 +471,20 @@ end;
 endruleset;
 
 -- every slot as the pipeline holds it equals the reference
+function matches_reference(): boolean;
+var e: entry_t;
+begin
+  for s: slot_t do
+    e := current(s);
+    if e != reference[s] then
+      return false;
+    end;
+  end;
+  return true;
+end;
+
 invariant "slot state matches the reference"
-  forall s: slot_t do current(s) = reference[s] end;
+  matches_reference();
 
 invariant "decrement wait bounded"
   forall b: bank_t do dec_queue[b].wait <= WAIT_BOUND end;

@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Print the RTL files of a design JSON for the flow, as absolute paths."""
+"""Print the RTL files of a design JSON, relative to the repository root, as absolute paths."""
 
 import json
 import sys
@@ -10,10 +10,10 @@ MODEL_FOLDERS = ("macros/",)
 
 
 def main():
-    if len(sys.argv) != 2:
-        sys.exit("usage: design_files.py designs/NAME.json")
-    design = Path(sys.argv[1]).resolve()
-    root = design.parent.parent
+    if len(sys.argv) != 3:
+        sys.exit("usage: design_files.py ROOT designs/NAME.json")
+    root = Path(sys.argv[1]).resolve()
+    design = Path(sys.argv[2]).resolve()
     try:
         files = json.loads(design.read_text())["files"]
     except (OSError, ValueError, KeyError) as error:

@@ -1,0 +1,26 @@
+# babol-aft: atomic flow tracker, aft_top with four aft_slice partitions
+SHELL := /bin/bash
+export TMPDIR := /tmp
+
+SIGNOFF_CORES ?= 4
+
+include flow/flow.mk
+
+.PHONY: all ci model bench early signoff handoff clean
+
+all: signoff
+
+# Protocol and pipeline models, outside CI
+model:
+	$(MAKE) -C model model
+
+# Testbench on the RTL through sign-off's function checks
+bench:
+	signoff run signoff/aft_top.toml -j $(SIGNOFF_CORES) --only lock,design,bench --out build/signoff/bench_aft_top
+
+# Every landing
+ci:
+	bash scripts/ci.sh
+
+clean:
+	rm -rf build/*

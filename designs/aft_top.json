@@ -1,0 +1,100 @@
+{
+  "top": "aft_top",
+  "files": [
+    "rtl/aft_clock_gate.sv",
+    "rtl/aft_sync.sv",
+    "rtl/aft_reset_sync.sv",
+    "rtl/aft_tp_ram.sv",
+    "rtl/aft_bank_pool.sv",
+    "rtl/aft_write_buffer.sv",
+    "rtl/aft_dec_queue.sv",
+    "rtl/aft_slot_table.sv",
+    "rtl/aft_port_records.sv",
+    "rtl/aft_history.sv",
+    "rtl/aft_cred_out.sv",
+    "rtl/aft_slice.sv",
+    "rtl/aft_sp_ram.sv",
+    "rtl/aft_req_lane.sv",
+    "rtl/aft_cfg_lookup.sv",
+    "rtl/aft_slot_calc.sv",
+    "rtl/aft_queue_count.sv",
+    "rtl/aft_steer.sv",
+    "rtl/aft_crossbar.sv",
+    "rtl/aft_rsp_out.sv",
+    "rtl/aft_cred_merge.sv",
+    "rtl/aft_mesh_fifo.sv",
+    "rtl/aft_flit_decode.sv",
+    "rtl/aft_init_credit.sv",
+    "rtl/aft_top.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "core_clk",
+      "period_ns": 1.25,
+      "target_ns": 1.25
+    },
+    {
+      "port": "mesh_clk",
+      "period_ns": 1.0,
+      "target_ns": 1.0
+    }
+  ],
+  "reset": {
+    "port": "core_rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "mesh_rst_n",
+      "active": "low",
+      "sync": false
+    }
+  ],
+  "bench": {
+    "top": "aft_tb",
+    "files": [
+      "tb/aft_model.sv",
+      "tb/aft_tb.sv"
+    ],
+    "inc": [],
+    "data": [],
+    "seconds": 60,
+    "plusargs": [
+      "+test=workload +seed=1",
+      "+test=single_slice +seed=1",
+      "+test=random +seed=1",
+      "+test=collisions +seed=1",
+      "+test=limits +seed=1",
+      "+test=room +seed=1",
+      "+test=completions +seed=1",
+      "+test=core_reset +seed=1",
+      "+test=mesh_reset +seed=1",
+      "+test=reset_sweep +seed=1"
+    ],
+    "timescale": "1ns/1ps"
+  },
+  "spec": "doc/interface.rst",
+  "model": "tb/aft_model.sv",
+  "macros": [
+    "fakeregfile_128x64",
+    "fakeram7_256x32",
+    "aft_slice"
+  ],
+  "platform": "asap7",
+  "flow": {
+    "config": "flow/aft_top/config.mk",
+    "sdc": [
+      "constraints/aft_top_func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_sustained_requests_per_cycle",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}

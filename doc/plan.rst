@@ -1,0 +1,437 @@
+Design of the atomic flow tracker
+=================================
+
+The atomic flow tracker (AFT) sits beside the scheduler of the queue manager. For every atomic event that the scheduler hands to one of the 256 consumer ports, it decides which port owns the event's flow and appends the event to that port's history list. When the port completes the event, the tracker releases the flow and returns the queue credit. What is seen at the ports is specified in *Interface of the atomic flow tracker*, which we call the interface below. This document describes how the block is built and derives its sizes and margins.
+
+``aft_top`` holds four identical hardened slices of ``aft_slice``, placed as ``u_slice0`` to ``u_slice3`` from west to east. Each slice owns a quarter of the 4,096 slots and a quarter of the 256 ports. Because a flow's slot and its owner port are chosen independently, most events touch two slices. The slot's slice takes the decision and the port's slice keeps the history list. The top steers requests and completions to their slices and carries grants, popped slots and credit reports between them. The block is built on ASAP7 with RVT and LVT cells only and closes at 800 MHz at the SS corner (0.63 V, 100 C).
+
+==========  =========  ==================================================================
+clock       period     what it clocks
+==========  =========  ==================================================================
+core_clk    1.25 ns    everything except the write side of the flit crossing
+mesh_clk    1.0 ns     flit input register, FIFO storage and write pointer, credit return
+==========  =========  ==================================================================
+
+The two clocks are asynchronous to each other. In scan shift both run at 10 ns.
+
+Slots and ports
+---------------
+
+The flow hash, the slot and the slot's slice, bank, word and half are defined in the interface, section "Slot of a request". The slice takes the lowest slot bits and the bank the next two. Consecutive slots of a queue therefore spread over the four slices first and over the banks second. A queue with a mask of 15 already reaches all sixteen slot banks of the block.
+
+As an example, flow 0x1234567 in a queue with base 0x100 and mask 0x0FF hashes to 0x752 and lands on slot 0x152 (338). That is slice 2, bank 0, word 10, high half. If the candidate is port 45, its slice is 1 and its record 11 (slice = port[1:0], record = port[7:2], as in the interface, section "Slice boundary"). The decision is taken in ``u_slice2``, and if the event is granted to port 45 its history entry is written in ``u_slice1``.
+
+A slice holds 2,048 history entries, shared by its 64 port records. Each port's list is a ring from its base over its size, and entry addresses wrap at 2,048. The entry address places the entry as follows.
+
+==============  ========  ======================================================
+entry bits      selects   note
+==============  ========  ======================================================
+e[1:0]          bank      consecutive entries of a list fall in consecutive banks
+e[3:2]          quarter   16-bit field of the 64-bit word
+e[10:4]         word      0 to 127
+==============  ========  ======================================================
+
+For port 45 with base 256, the sixth entry of its ring (e = 261) is in bank 1, word 16, quarter 1. Two appends to one port in one cycle therefore always go to different banks.
+
+Memories
+--------
+
+The block holds 34 macros, each behind a wrapper (``aft_sp_ram`` for the single-port macro, ``aft_tp_ram`` for the two-port one).
+
+=====================  ==============================  =====  =================  ===================================================
+memory                 macro                           count  where              organisation
+=====================  ==============================  =====  =================  ===================================================
+queue configuration    ``fakeram7_256x32``, 1RW        2      top, west end      one 32-bit word a queue, one copy a request lane
+slot table             ``fakeregfile_128x64``, 1R1W    16     four a slice       one bank each, 128 words, two 32-bit slots a word
+history lists          ``fakeregfile_128x64``, 1R1W    16     four a slice       one bank each, 128 words, four 16-bit entries a word
+=====================  ==============================  =====  =================  ===================================================
+
+A slot entry holds the owner port (8 bits), the inflight count (8 bits), the queue that pinned it (8 bits) and parity. A history entry holds a 12-bit slot number and parity. A configuration word holds the slot base (12 bits), the slot mask (12 bits) and the inflight limit (8 bits), which fill its 32 bits.
+
+``fakeregfile_128x64`` has a per-bit write mask (``wmask_in[63:0]``, active high). A slot write enables only its 32-bit half, and a history append only its 16-bit quarter. No write reads the word first, and none writes back a stale copy of its neighbours. This matters because neighbours are often in flight together. Slots 0 and 16 share word 0 of bank 0 in ``u_slice0``. If a request pins slot 0 and a request for slot 16 reads the word one cycle later, before slot 0's write, a whole-word write of slot 16 would put back slot 0 unpinned. In the same way, entries 0 and 4 of a list share a word, and appending entry 4 must not touch entry 0 before it is popped. The configuration macro has no mask and needs none, since each of its words belongs to one queue and is always written whole.
+
+The platform ships no usable behavioural model of the two-port macro, and we write the models of both wrappers from the macros' Liberty. Where the pipeline reads a word in the cycle in which it is written, it forwards around the read, and nothing depends on what the macro returns in that case.
+
+Both macros have a typical Liberty view only (0.7 V, 25 C). Sign-off derates them by 10% at every corner, which puts read data 240 ps after the clock edge (218 ps typical) and the input setup at 55 ps. Figures that rest on the macros are therefore estimates. This covers the SRAM-launched stages, the block's Liberty views and the macro power.
+
+Request pipeline
+----------------
+
+Edges are counted from the edge that accepts the request (E0).
+
+====  =============  ===========================================================================
+edge  where          what is registered
+====  =============  ===========================================================================
+E0    top, west      request at the north pins (the accepting edge)
+E1    top, west      configuration word read (address = queue), flow hash, the queue's inflight count
+E2    top            slot, target slice and bank, limit check and reservation, one request a slice
+E3    slice, north   request enters the slice
+E4    slice          slot table bank read, candidate's room bit
+E5    slice          decision and new entry, forwarded from E5 and E6, response and grant outputs
+E6    top            response and grant captured from the slice, slot table write of E5's entry
+E7    top, west      response output register at the north pins, append at the port's slice
+E8    scheduler      response sampled
+====  =============  ===========================================================================
+
+The nominal latency is thus eight cycles against the scheduler's nine. The one spare stage is reserved for the room check (see below). The long trips between the west end of the strip and ``u_slice3`` (E2 to E3 and E6 to E7, about 300 um each) get no repeater stage, because buffered M6 or M7 covers 300 um in about 150 to 250 ps at SS. Any stage added later goes on the paths of all four slices alike. Each slice then keeps the same latency, and responses and grants stay in order.
+
+The E2 arbiter serves at most one request a slice in each cycle. A request that waited at E2 goes ahead of a new one, and lane 0 goes first only between requests of equal age. Each lane has a skid buffer behind E0 and E1, and a lane that cannot advance deasserts ready. A configuration write takes one cycle of both configuration macros, and both lanes wait for it.
+
+The queue's inflight limit is checked at E2 against the count read at E1 (see "Queue inflight counts"). When both lanes carry requests of one queue in one cycle, the second is checked against the count that includes the first's reservation. The outcome reaches the slice as ``req_limit``.
+
+The decision loop (E4 to E5) is the critical path of the slice. The bank's read data arrives 240 ps after E4. We then select the newest copy of the entry among the read data and the results registered at E5 and E6, check parity, compare the stored queue with the request's, choose the room bit, and form the new entry, which E5 registers and feeds back to the next cycle's select. The forward compare uses the whole slot number, which keeps a request for slot 16 from picking up slot 0's result in the same word. The write at E6 uses E5's register and the half's mask. A result is thus visible to a request one cycle behind through the E5 forward, two cycles behind through the E6 forward, and three or more behind through the macro.
+
+The room bit is the owner's when the slot is pinned after forwarding and merging, and the candidate's when it is not. The candidate's bit is selected in the E3 to E4 stage, and the loop adds only the owner's 256-way select and a 2:1 choice on whether the count is zero. If the loop does not close at SS, the room check moves to the spare stage, and the slot table write, the forward window and the room threshold move with it.
+
+Completion and history paths
+----------------------------
+
+A grant leaves the slot's slice from its E5 register, is captured in the top at E6 and reaches the ``app0`` or ``app1`` register of the port's slice at E7, with the same latency from every slice. The port's slice assigns the tail pointer at the next edge and counts the entry in the record's occupancy. Appends are never back-pressured, because a list must keep the order in which the scheduler saw the responses. The entry waits in the slice's write buffer until its bank's write port is free. The buffer is one pool of entries for the four banks. In each cycle, each bank with a waiting entry writes its oldest one, which means that a buffer holding any entry writes at least one a cycle.
+
+The top deasserts both lanes' ready when a slice's write buffer could otherwise overflow. Because the slice boundary carries no fill level, the top keeps its own upper bound of each slice's occupancy. It adds the appends that it sends and removes one for each cycle in which the buffer holds an entry, kept with the same delay as the buffer itself. Requests already accepted are counted as grants that can still arrive (see "Sizes and margins").
+
+A completion is read from the crossing FIFO and steered to its port's slice, one completion a slice in each cycle. A flit whose two completions name ports of one slice sends the second a cycle later.
+
+====  =============  ===========================================================================
+edge  where          what is registered
+====  =============  ===========================================================================
+C0    top, east      flit popped into the core-side read register
+C1    top            completion steered to its port's slice
+C2    slice, north   completion enters (``cpl_valid``, ``cpl_rec``)
+C3    slice          record's head and occupancy selected (64-way), empty check, head advanced
+C4    slice          history bank read
+C5    slice          popped entry, forwarded from the write buffer if not yet written, parity check
+C6    top            popped slot captured and steered to its slot's slice
+C7    slice          decrement enters its bank's queue (``dec0``, ``dec1``)
+====  =============  ===========================================================================
+
+A completion on an empty list pops nothing and gives a cause 01 report from the port's slice. A history entry with a parity error is popped and gives a cause 11 report there. Every other popped slot is decremented in its slot's slice, which gives the report.
+
+Decrements
+----------
+
+A slice keeps four decrement queues, one for each slot bank. In each cycle it issues at most one decrement, the oldest waiting one on a bank that the cycle's request does not use. A decrement on the same slot as the request merges with it into one read-modify-write, with the decrement applied first. A decrement runs through the same E4 to E6 stages as a request and shares its forwarding, so a slot written in one cycle is seen by either stream in the next. At zero the slot unpins. A decrement of a zero count gives a cause 10 report and leaves the count at zero.
+
+A decrement that has waited eight cycles raises ``dec_hold``, and the top's E2 arbiter then holds the next request for that slice for one cycle, which frees the bank. The wait is eight cycles and not two because spread traffic makes two-cycle waits common. Each hold costs a lane one cycle of its rate, and with a two-cycle wait the holds alone would pull the sustained request rate under 2.0. Eight-cycle waits are rare in spread traffic, and the bound still releases a decrement that requests keep locked out (a refused flow that reads one bank in each cycle, for example).
+
+FIGURE PENDING: the longest wait of a decrement at the head of its queue, in cycles (eight plus the cycles from ``dec_hold`` to the freed bank read).
+
+A slice raises ``cpl_stop`` when one of its decrement queues could overflow. It counts every popped slot that can still arrive once the top has stopped, because in the worst case two decrements a cycle land on one bank while that bank drains one a cycle or less. The margin is derived under "Sizes and margins".
+
+Credit reports
+--------------
+
+Every completion gives one credit report, from the slot's slice (causes 00, 10 and slot parity 11) or from the port's slice (causes 01 and history parity 11). A slice sends at most one report a cycle. The top keeps one report queue for each slice, east of the centre of the strip, and its merge sends two reports a cycle onto the credit lanes whenever two or more are waiting, even when both come from one slice's queue. Completions arrive at two a cycle and the lanes have no back-pressure, so a cycle in which the merge sends fewer than two while two wait is lost for good. The queues would then grow until pops stop, and the completion rate would fall under 2.0. Reports for one slot come from one slice's queue in the order of their decrements, and the merge keeps that order.
+
+When a report queue's free entries fall to its margin, the top raises ``cred_stop`` to its slice. The slice then stops issuing decrements and pops, its decrement queues fill and it raises ``cpl_stop``, and the top stops taking completions from the FIFO. The FIFO stops returning credits, and the mesh stop holds its flits. Nothing is dropped anywhere along this chain.
+
+Queue inflight counts
+---------------------
+
+The inflight limit applies to a queue's total events in flight, over all its slots and all four slices. The top keeps one 8-bit count for each of the 256 queues in flops (2,048 flops). A request reserves one unit when it passes the limit check at E2. The unit is released when the response leaves with a refusal for room or error (``rsp_release`` from the slice) and when a cause 00 report for the queue leaves on a credit lane. A request refused at the limit reserves nothing. A count can take two reservations and four releases in one cycle, and updates of one queue in one cycle are summed before the write. The check at E2 may see releases a cycle or two late, within the bounds that the interface gives in "Queue inflight count".
+
+A count only grows when it is below the queue's limit, and the limit is at most 255, which makes eight bits enough. A slot's count is at most its queue's count, and the slot entry's 8-bit count cannot wrap either. The releases come from the merge east of the centre while the counts sit at the west end, and that trip may take an extra register.
+
+Sustained rates
+---------------
+
+"Spread" means that in each cycle the two requests fall in different slices and the two completions name ports in different slices.
+
+==========================================  ==============  ======================  ===========================================
+resource                                    per cycle       needed, spread          needed, one slice
+==========================================  ==============  ======================  ===========================================
+request lanes                               2               2                       1
+slot table bank, read and write port        1 each          one op a slice          1 request and 1 decrement, different banks
+history write ports (through the buffer)    4 a slice       0.5 a slice             1
+history pop stage                           1 a slice       0.5 a slice             1
+completions from the FIFO                   2               2                       1
+credit lanes                                2               2                       1
+==========================================  ==============  ======================  ===========================================
+
+Because decrements queue per bank, a slice that takes a request and a decrement in each cycle still sustains one of each. The slice's decrement slot goes unused only when every waiting decrement is on the request's bank. One flit a core cycle is 0.8 flits a mesh cycle, which the crossing carries (see "Sizes and margins").
+
+Contention and the latency bound
+--------------------------------
+
+Without contention the latency from E0 to E8 is eight cycles. Two things add a cycle to a request. A request waits one cycle when the other lane takes its slice first, and it waits one cycle when a decrement hold takes the slice's request slot. The arbiter lets a held request through in the next cycle. Each of the two happens at most once to a request, and the latency is at most 10. When the two lanes address different slices, there is no lane wait and the bound is 9.
+
+The workload run keeps both requests of a cycle in different slices, and its ``decision_latency_max_cycles`` must be at most 9. The single-slice run can reach 10 and is judged on its rates only.
+
+Clocks, resets and the crossing
+-------------------------------
+
+``core_clk`` enters at the middle of the south edge, and its tree feeds the four slice clock pins along the south margin and, up the middle channel, the strip. ``mesh_clk`` enters at the east end of the north edge and clocks only the write side of the crossing, a small tree beside its pin. Register groups that load rarely (a port record, a queue's count, a FIFO row, queue entries) are clocked through ``aft_clock_gate``, whose test enable is ``scan_en``.
+
+Registers are reset synchronously, except the two flops of each reset synchronizer, because no ASAP7 scan flop has an asynchronous reset. Each asynchronous reset has its own ``aft_reset_sync`` in its domain. The top's core logic takes the synchronized core reset directly, and each slice registers it once more at its ``rst_n`` input.
+
+The crossing is an asynchronous FIFO of 16 flits with Gray pointers.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 12 12 46
+
+   * - signal
+     - from
+     - to
+     - scheme
+   * - write pointer, 5-bit Gray
+     - mesh_clk
+     - core_clk
+     - ``aft_sync``, max delay 1.0 ns, no hold check
+   * - read pointer, 5-bit Gray
+     - core_clk
+     - mesh_clk
+     - ``aft_sync``, max delay 1.0 ns, no hold check
+   * - FIFO storage, 16 x 64
+     - mesh_clk
+     - core_clk
+     - read only behind the write pointer, max delay 1.0 ns, no hold check
+   * - ``mesh_rst_n``
+     - pin
+     - core_clk
+     - ``aft_reset_sync`` in the core domain
+   * - core ready (clear done, mesh reset seen)
+     - core_clk
+     - mesh_clk
+     - ``aft_sync``, level
+
+A FIFO row is written at least two core edges before the core side can see the write pointer that covers it, so the storage to read register path needs only the same one-period bound as the pointers. The initial credits come from a flag in the mesh domain that only ``mesh_rst_n`` clears. The flag sends 16 credits, one a mesh cycle, once the synchronized core ready level is high, and never again until the next mesh reset.
+
+The interface, section "Resets", requires each reset to be held low for at least 5 ns, and says what each does. We derive the figure from the longest chain that each reset must complete while it is still asserted. We do not count the two-edge release of the synchronizers, which makes the figures hold from any clock phase.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 52 16 18
+
+   * - reset
+     - chain that must complete while asserted
+     - time (ns)
+     - minimum
+   * - ``mesh_rst_n``
+     - write pointer cleared (1 mesh edge), through two core flops, core empty flag (1 core edge)
+     - 1.0 + 3 x 1.25 = 4.75
+     - 5 ns (5 mesh cycles)
+   * - ``mesh_rst_n``
+     - read pointer cleared (1 core edge), through two mesh flops, credit logic (1 mesh edge)
+     - 1.25 + 3 x 1.0 = 4.25
+     -
+   * - ``core_rst_n``
+     - top core logic (1 core edge), then the slices' registered copy (1 core edge)
+     - 2 x 1.25 = 2.5
+     - 5 ns (4 core cycles)
+   * - ``core_rst_n``
+     - in a joint reset, core ready cleared (1 core edge), through two mesh flops
+     - 1.25 + 2 x 1.0 = 3.25
+     -
+
+The core reset's chains need at most 3.25 ns. We give it the same 5 ns so that one figure serves both resets and a joint reset, with margin for the skew of the reset tree. Both clocks must run while a reset is asserted, because the clears are synchronous.
+
+After the core reset, the slot table clear writes an unpinned entry with valid parity into every word of the four banks at once, which takes 128 cycles. Ready stays low and nothing is popped from the FIFO until it ends. The usage rules after a core reset alone and a mesh reset alone are those of the interface, section "Resets".
+
+Test
+----
+
+The block has full scan. We swap flops for SDFH cells and stitch them by location in our scripts, because the flow's scan replacement fails on ASAP7. Each chain stays inside one clock domain and one level and holds about 1,500 flops. No chain needs a lock-up latch. The reset and crossing synchronizers stay off the chains.
+
+===========  ================  ============  ================
+chains       level             clock         flops (about)
+===========  ================  ============  ================
+0 to 15      four a slice      core_clk      1,500 each
+16 to 18     top               core_clk      1,500 each
+19           top               mesh_clk      1,100
+===========  ================  ============  ================
+
+The chain numbering on ``scan_in`` and ``scan_out`` is given in the interface, section "Ports of aft_top". Each slice brings its four chains to its ``scan_in[3:0]`` and ``scan_out[3:0]`` on its south edge, and the top wires them to its ports at the middle of its south edge. In the ``shift`` mode, ``scan_en`` and ``test_mode`` are held at 1 by case analysis, the clock gates pass the clock because their test enable is ``scan_en``, and both clocks run at 100 MHz. A chain of 1,500 flops shifts in 15 us.
+
+FIGURE PENDING: flops in each of the 20 chains, from the scan netlists.
+
+Floorplan
+---------
+
+The top is a 2:1 rectangle of 400 x 200 um with its long side north. The four slices stand in one row along the south, 12 um apart and centred, with their south edges about 2 um from the top's south edge. Their north edges lie at about y = 138 um. A 4 um band above them keeps the top's cells clear of the slice pins, and the strip of about 58 um above that holds the top's logic and its two macros. The channels between the slices carry only wires, the clock trunk and its buffers.
+
+The scheduler and mesh pins are on the north edge on M7, in the order of the pin list (``flow/aft_top/pins.txt``), and the strip follows the same order so that each unit sits under its pins. ``core_clk``, ``core_rst_n`` and the test ports are at the middle of the south edge.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 30 56
+
+   * - x (about, um)
+     - pins above
+     - units in the strip
+   * - 0 to 120
+     - request lanes 0 and 1 (88 pins)
+     - both configuration macros, request registers, skid buffers, hash, queue inflight counts, E2 arbiter
+   * - 120 to 195
+     - response lanes 0 and 1 (34 pins)
+     - steering to the slices, response capture and output registers, grant crossbar
+   * - 195 to 210
+     - none
+     - room register, clock trunk from the middle channel
+   * - 210 to 305
+     - credit lanes 0 and 1 (50 pins)
+     - report queues, merge, credit lane registers, popped slot steering
+   * - 305 to 400
+     - mesh channel, ``mesh_clk`` and ``mesh_rst_n`` (68 pins)
+     - crossing FIFO, flit register and decode, completion and configuration steering
+
+The two configuration macros stand at the west end on either side of a logic channel, with their pin edges facing it (the west one mirrored). The far trips run from the west request logic to ``u_slice3`` and back, about 300 um each way. The room register sits at the centre, so the outer slices' room pins are about 160 um from it.
+
+Each slice is 90.072 x 136.08 um. Its eight macros sit against its south edge in two groups, the slot table banks in the west and the history banks in the east. Each group is two columns of two macros. The macros have their pins on their west edge. The west column of a group is mirrored, and the pins of both columns face a logic channel of about 10 um between them. The bank address, mask and write data registers and the read data capture sit in that channel, where a bank's read data reaches the decision logic over a short wire. The clock pin is at the middle of the south edge, between the groups, with ``rst_n``, ``scan_en``, ``test_mode`` and the scan ports beside it. The decision loop, the port records, the write buffer and the queues fill the band between the macros and the north edge.
+
+The slice's other 542 signal pins are on its north edge, grouped by the top units that they face. On M5, at one pin every third track (0.144 um), they take about 78 um of the 90 um edge. The 256-bit ``room_in`` bus is the largest group.
+
+Partitions route up to M6 and the top up to M7. M8 and M9 carry power only.
+
+Power grid and IR drop
+----------------------
+
+====================  ==================  =================================================================
+level                 layers              use
+====================  ==================  =================================================================
+``aft_slice``         M1, M2              rails along the cell rows
+``aft_slice``         M5                  straps, reaching the macros' M4 supply pins
+``aft_slice``         M6                  straps, which are the slice's supply pins
+``aft_top``           M1, M2, M5, M6      the same pattern in the strip and the channels
+``aft_top``           M7                  straps over the slices and the strip, connecting the slices' M6 pins
+``aft_top``           M8, M9              straps, fed at points on M9
+====================  ==================  =================================================================
+
+The static drop of 3% per rail is shared out between the levels, since their drops add. A slice's drop is short, from its M6 straps down to its rails, while the top carries the current of all four slices from the feed points down through M9, M8 and M7. We therefore give the slice one third.
+
+==============  ======  ===================  ===========================================================
+level           share   at 0.7 V (typical)   measured from
+==============  ======  ===================  ===========================================================
+``aft_slice``   1.0%    7 mV                 its M6 supply pins to every cell and macro
+``aft_top``     2.0%    14 mV                the M9 feed points to the slices' pins and the strip's cells
+block           3.0%    21 mV
+==============  ======  ===================  ===========================================================
+
+Macro power is taken at full activity, 1.5 mW for each two-port and 0.8 mW for each single-port macro. That is 12.0 mW in each slice and 1.6 mW in the top, 49.6 mW for the block. Cell power comes from the workload run.
+
+The chip feeds the block on M9 at the points of its bump grid. We assume a pitch of 100 um in x and y for each supply, with the two supplies offset by 50 um in x. Inside the outline that puts VDD at x = 50, 150, 250 and 350 um and VSS at x = 100, 200 and 300 um, all at y = 50 and 150 um. VDD then sits over the slice centres and VSS over the channels. This pitch is the chip's assumption, and the top's IR figure holds only for it.
+
+Timing budgets
+--------------
+
+At SS a flop-to-flop stage has about 1,050 ps for logic and wire. The figures below use SDFHx1 LVT flops (the swapped scan flop) with a 40 ps clock slew and a 3 fF load, and the macros' derated figures. The scan mux is the difference between the setup of SDFHx1 and that of DFFHQNx1. The 5% derate applies to the launch and the logic.
+
+==============================  ================  ==============  ==============
+ps                              flop to flop      SRAM to flop    flop to SRAM
+==============================  ================  ==============  ==============
+period                          1,250             1,250           1,250
+setup uncertainty               30                30              30
+launch (clock to output)        80                240             80
+capture setup                   15                15              55
+scan mux                        15                15              0
+5% derate                       57                45              55
+left for logic and wire         1,053             905             1,030
+==============================  ================  ==============  ==============
+
+The SRAM-launched stages are E1 to E2 (configuration word, slot add, steering), E4 to E5 (the decision loop) and C4 to C5 (the popped entry). Their 900 ps rest on the macros' typical model and are estimates. An RVT flop adds about 25 ps of launch and 20 ps of setup, and the critical loops keep LVT flops.
+
+Each slice port is registered on both sides. The slice constraints give its inputs 60% of the period outside the slice (750 ps) and its outputs 65% (813 ps), which leaves 500 ps and 437 ps inside for the wire between the pin and its register. The long trips fit in the outside share. From an E2 register at the west end, the path to ``u_slice3`` has about 640 ps after launch and uncertainty for about 330 um of buffered wire, which takes 150 to 250 ps. Flat timing across the hierarchy checks these paths whole.
+
+Sizes and margins
+-----------------
+
+Slice outline
+~~~~~~~~~~~~~
+
+A partition is sized at 54% utilization. The area counted is the cell area of the scan netlist, plus 15% for the clock tree and repair, plus the macro area. We take the outline first and derive the cell area that it holds.
+
+===============================================  ==============
+item                                             value
+===============================================  ==============
+outline, 90.072 x 136.08 um (504 rows)           12,257 um2
+54% of it                                        6,619 um2
+eight macros, 8.36 x 33.6 um each                2,247 um2
+left for cells with the 15% allowance            4,372 um2
+scan-netlist cell area it holds                  3,801 um2
+mean cell area at 24,000 cells                   0.158 um2
+===============================================  ==============
+
+The outline is fixed at RTL freeze from the measured scan-netlist area.
+
+FIGURE PENDING: scan-netlist cell area of ``aft_slice`` at first synthesis, and the outline that it gives at 54%.
+
+Top outline
+~~~~~~~~~~~
+
+The row of slices sets the width, 4 x 90.072 + 3 x 12 = 396.3 um, which with edge margins gives 400 um. The 2:1 rule then sets the height at 200 um, and the strip is what is left above the slices. The top's logic needs far less. At the mean cell area above, 15,000 cells with the 15% allowance and the two configuration macros (351 um2 each) come to about 3,430 um2, or about 15% of the 23,200 um2 strip. The rest of the strip carries the buses between the west logic and the slices and the buffers of the long trips.
+
+FIGURE PENDING: scan-netlist cell area of ``aft_top`` at first synthesis.
+
+Room threshold
+~~~~~~~~~~~~~~
+
+A decision reads a room bit that lags the port's occupancy, and the threshold must cover the grants that the bit cannot yet see. In the plan's pipeline a grant decided at edge d is seen by decisions from d + 8 on.
+
+=========  =========================================================
+edge       event
+=========  =========================================================
+d          decision (E5)
+d + 1      grant captured in the top (E6)
+d + 2      append registered in the port's slice (E7)
+d + 3      tail assigned, occupancy counts the entry
+d + 4      ``room_out`` register of the port's slice
+d + 5      top register
+d + 6      ``room_in`` register of every slice
+d + 7      candidate's room bit registered (E4 of a later request)
+d + 8      the later request's decision (E5) includes the entry
+=========  =========================================================
+
+A decision therefore misses the grants of the seven edges before it and of its own edge, two a cycle. That is 16 grants including itself, so ``ROOM_THRESHOLD`` is 16 with the rule of the interface, section "Decision" (refused when fewer than 16 entries are free). The owner's bit is one edge younger than the candidate's and is covered by the same figure. If the room check moves to the spare stage, the chain gains an edge and the threshold becomes 18.
+
+FIGURE PENDING: edges from a decision to the first decision that sees its append, in the RTL (at most 8 for ``ROOM_THRESHOLD`` = 16).
+
+Write buffer
+~~~~~~~~~~~~
+
+The top's bound of a slice's buffer occupancy counts a grant when it captures it at E6. When the top lowers ready at edge r, from the bound at r - 1, requests accepted at edges r - 6 to r are not yet counted, and each can be delayed by a lane wait and a hold. That is up to 2 x (7 + 2) = 18 grants. Ready must fall while the buffer still has 18 free entries. In the one-slice case a slice takes one append a cycle and writes at least one. The bound does not grow, and a depth of a few entries above the margin keeps ready high in both sustained runs.
+
+FIGURE PENDING: write buffer depth and the top's stop count, from the RTL's latency from E0 to the top's count.
+
+Decrement queues
+~~~~~~~~~~~~~~~~
+
+A slice registers ``cpl_stop`` at edge t from its queues' occupancy at t - 1. The top issues no completion later than t + 2 (interface, section "Slice boundary"), and a completion issued at C1 enters its decrement queue six edges later, at C7. The decrements that can still enter after the sample are those issued at C1 from t - 6 to t + 2, nine edges at two a cycle. All of them can land on one bank, so each bank queue must still have 18 free entries when ``cpl_stop`` is raised. A working depth above that keeps pops flowing in the sustained runs, where a queue waits at most about eight cycles before a hold frees its bank. The plan is 18 + 6 = 24 entries a bank.
+
+FIGURE PENDING: decrement queue depth and the ``cpl_stop`` threshold, from the RTL's latency from C1 to the decrement queue.
+
+Report queues
+~~~~~~~~~~~~~
+
+The top raises ``cred_stop`` at one edge from its queue's occupancy at the edge before, and the slice registers it at the next. The slice may send reports for eight more cycles (interface, section "Slice boundary"), and the top captures each one edge later. That is 1 + 1 + 8 + 1 = 11 reports at one a cycle after the sample, so a queue must still have 11 free entries when it raises ``cred_stop``. Because the merge drains two a cycle, the queues only absorb bunching, mostly from decrements that waited.
+
+FIGURE PENDING: report queue depth and the ``cred_stop`` threshold.
+
+Crossing FIFO
+~~~~~~~~~~~~~
+
+The credit loop, from a flit leaving the mesh stop to the credit for its entry reaching the mesh stop's count, is 12 to 15 mesh cycles. About 10 of them are in the block. A flit takes one mesh edge into the input register and one into the FIFO, the write pointer takes up to three core cycles to reach the core side, a pop takes one, and the read pointer takes up to three mesh cycles back before the credit register. The full rate is one flit a core cycle, 0.8 flits a mesh cycle, so the loop needs 0.8 x 15 = 12 entries. We take 16, a power of two for the Gray pointers, which holds the full rate for a loop of up to 20 mesh cycles.
+
+Cell counts at first synthesis
+------------------------------
+
+The requirements estimate 24,000 cells a slice and 15,000 for the top's own logic, 111,000 for the whole block. The specification's sign-off limits plan twice that, 48,000 a slice and 30,000 for the top, and the sign-off size check allows 1.5 times the limits' plan. The outline follows the measured figure. A slice near the limits' plan would grow to about 116 x 175 um at the same aspect, and the top to about 500 x 250 um.
+
+==================  ===================  ===================  =======================
+level               requirements         sign-off limits      size check ceiling
+==================  ===================  ===================  =======================
+``aft_slice``       24,000               48,000               72,000
+``aft_top``         15,000               30,000               45,000
+block               111,000              222,000              333,000
+==================  ===================  ===================  =======================
+
+FIGURE PENDING: cells of ``aft_slice`` and ``aft_top`` at first synthesis, with the share of the port records in a slice and of the queue inflight counts in the top.
+
+Port records
+------------
+
+``PORT_RECORDS`` is 64. The 8-bit port field of a request names exactly 256 ports, and with slice = port[1:0] and record = port[7:2] each slice holds 64 of them. A record holds head, tail and base (11 bits each) and size and occupancy (12 bits each), 57 flops. The array is 3,648 flops a slice before the 64-way selects and the room compares. The records are the part of a slice that moves its size most. The RTL keeps the parameter open from 48 to 80 for a derivative with another port count. If the first synthesis is far from the planned size at 64, we correct the planned size and keep every port.
+
+Model checking
+--------------
+
+FIGURE PENDING: the model checking section, to be included from the model documents once they are written.

@@ -1,0 +1,91 @@
+# aft_slice: one hardened quarter of the tracker
+AFT_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/../..)
+export AFT_FLOW := $(AFT_ROOT)/flow
+
+export DESIGN_NAME     = aft_slice
+export DESIGN_NICKNAME = aft_slice
+
+# Technology
+export PLATFORM     = asap7
+export PLATFORM_DIR = $(AFT_ROOT)/build/kit/asap7
+# LVT first, so flops, clock buffers, hold buffers and ties are LVT: the slice
+# closes without SLVT only with the faster clock-to-output and the shorter tree.
+export ASAP7_USE_VT = LVT RVT
+
+# Sources
+AFT_DESIGN_JSON ?= $(AFT_ROOT)/designs/aft_slice.json
+export VERILOG_FILES := $(shell $(AFT_FLOW)/scripts/design_files.py $(AFT_ROOT) $(AFT_DESIGN_JSON))
+ifeq ($(strip $(VERILOG_FILES)),)
+  $(error no RTL files from $(AFT_DESIGN_JSON))
+endif
+export SYNTH_HDL_FRONTEND = slang
+
+# Constraints, read again by the post-CTS hook under their own name
+# The flow mode of the constraints leaves scan_en and test_mode free.
+AFT_SDC ?= $(AFT_ROOT)/constraints/aft_slice.sdc
+export SDC_FILE      = $(AFT_SDC)
+export AFT_SDC_FILES = $(AFT_SDC)
+export ABC_CLOCK_PERIOD_IN_PS = 1250
+
+# Macros
+export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeregfile_128x64.lef
+export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeregfile_128x64.lib
+export GDS_ALLOW_EMPTY = fake.*
+export SRAM_MASTERS    = fakeregfile_128x64
+
+# Corners: synthesis at the slow one, repair at both
+export CORNER         = WC
+export CORNERS        = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export LAYER_PARASITICS_FILE = $(AFT_FLOW)/scripts/set_rc.tcl
+
+# Synthesis
+export SYNTH_SCRIPT            = $(AFT_FLOW)/scripts/synth.tcl
+export SYNTH_HIERARCHICAL      = 1
+export SYNTH_MINIMUM_KEEP_SIZE = 1000
+export SYNTH_KEEP_MODULES      = aft_sync aft_reset_sync
+# The stock adder map and delay script miss 800 MHz on this kit; the area
+# script maps for delay and gives the faster netlist.
+export ADDER_MAP_FILE =
+export SYNTH_ARGS     = -noabc
+export ABC_AREA       = 1
+
+# Floorplan
+# Outline at 54% utilization: (1.15 x scan cell area + regfile area) / 0.54.
+# First synthesis: 6,903 um2 of cells with 5,853 flops, and SDFH adds
+# 0.073 um2 a flop, so 7,330 um2 of scan cells; with 2,247 um2 of regfiles
+# the slice needs 19,770 um2. 111.0 x 178.2 um also keeps the top a 2:1
+# rectangle with a 58 um strip above the slices.
+export SLICE_WIDTH  = 111.024
+export SLICE_HEIGHT = 178.2
+export DIE_AREA  = 0 0 $(SLICE_WIDTH) $(SLICE_HEIGHT)
+export CORE_AREA = 0.54 1.08 $(shell awk "BEGIN { print $(SLICE_WIDTH) - 0.54, $(SLICE_HEIGHT) - 1.08 }")
+# The pins are placed by list at the floorplan, so the flow's pin placer is skipped.
+export FOOTPRINT_TCL       = $(AFT_FLOW)/scripts/pins.tcl
+export PIN_LISTS           = $(AFT_FLOW)/aft_slice/pins.txt
+export PIN_PITCH           = 0.144
+export PIN_SOUTH_PITCH     = 0.48
+export PIN_EDGE_MARGIN     = 2.0
+export MACRO_PLACEMENT_TCL = $(AFT_FLOW)/aft_slice/macros.tcl
+export SLOT_BANK_PATTERN    = *u_slot_bank*
+export HISTORY_BANK_PATTERN = *u_hist_bank*
+export MACRO_PLACE_HALO    = 1.5 1.5
+export PDN_TCL             = $(AFT_FLOW)/aft_slice/pdn.tcl
+export POST_FLOORPLAN_TCL  = $(AFT_FLOW)/scripts/scan_swap.tcl
+export MAX_ROUTING_LAYER   = M6
+
+# Placement
+export PLACE_DENSITY       = 0.62
+export POST_GLOBAL_PLACE_TCL = $(AFT_FLOW)/scripts/scan_stitch.tcl
+export SCAN_CHAINS = core_clk:scan_in[0]:scan_out[0] core_clk:scan_in[1]:scan_out[1] \
+                     core_clk:scan_in[2]:scan_out[2] core_clk:scan_in[3]:scan_out[3]
+
+# Clock tree and repair
+# ps; the block loses a few ps of hold inside the top
+export HOLD_SLACK_MARGIN      = 15
+export SETUP_SLACK_MARGIN     = 0
+export SKIP_CTS_REPAIR_TIMING = 1
+export PRE_CTS_TCL            = $(AFT_FLOW)/scripts/pre_cts.tcl
+export POST_CTS_TCL           = $(AFT_FLOW)/scripts/post_cts.tcl
+export CTS_BUF_LIST           = BUFx12_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx4_ASAP7_75t_L

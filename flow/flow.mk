@@ -1,0 +1,82 @@
+# Physical design targets, included by the root Makefile
+AFT_ROOT  ?= $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
+FLOW_HOME ?= /opt/orfs/flow
+KIT_DIR   := $(AFT_ROOT)/build/kit/asap7
+
+# Each run has four threads pinned to its own cores, so two runs fit in eight.
+FLOW_THREADS ?= 4
+SLICE_CPUS   ?= 0-3
+TOP_CPUS     ?= 4-7
+
+# The stock stage metrics cost minutes a stage; place_report.tcl gives the figures.
+FLOW_SKIP_METRICS ?= 1
+
+# ORFS on one level: $(call orfs,LEVEL,CPUS,WORK)
+define orfs
+mkdir -p $(3) && cd $(3) && TMPDIR=/tmp taskset -c $(2) $(MAKE) --no-print-directory \
+	-f $(FLOW_HOME)/Makefile FLOW_HOME=$(FLOW_HOME) \
+	DESIGN_CONFIG=$(AFT_ROOT)/flow/$(1)/config.mk WORK_HOME=$(3) \
+	NUM_CORES=$(FLOW_THREADS) SKIP_REPORT_METRICS=$(FLOW_SKIP_METRICS) $(FLOW_ARGS)
+endef
+
+SLICE_WORK = $(AFT_ROOT)/build/aft_slice
+TOP_WORK   = $(AFT_ROOT)/build/aft_top
+CI_WORK    = $(AFT_ROOT)/build/ci/aft_slice
+SLICE_RESULTS = $(SLICE_WORK)/results/asap7/aft_slice/base
+
+.PHONY: kit slice-synth slice-floorplan slice-place slice-cts slice-abstract slice-report \
+        top-synth top-floorplan top-place top-cts top-report ci-flow
+
+# Technology set-up
+kit: $(KIT_DIR)/config.mk
+$(KIT_DIR)/config.mk: $(AFT_ROOT)/scripts/kit/make_kit.py
+	python3 $(AFT_ROOT)/scripts/kit/make_kit.py
+
+# Slice
+slice-synth slice-floorplan slice-place slice-cts: slice-%: kit
+	$(call orfs,aft_slice,$(SLICE_CPUS),$(SLICE_WORK)) $*
+
+# Views of the placed slice for the top, one corner a session
+slice-abstract: slice-place
+	for corner in slow fast; do \
+		$(call orfs,aft_slice,$(SLICE_CPUS),$(SLICE_WORK)) run CORNERS=$$corner \
+			ABSTRACT_SOURCE=3_place RUN_SCRIPT=$(AFT_ROOT)/flow/scripts/write_abstract.tcl \
+			RUN_LOG_NAME_STEM=abstract_$$corner || exit 1; \
+	done
+
+# Placement figures at SS, the picture and the excerpt for runs/: $(call place_report,LEVEL,CPUS,WORK)
+define place_report
+for stage in 3_3_place_gp 3_5_place_dp; do \
+	$(call orfs,$(1),$(2),$(3)) run CORNERS=slow REPORT_STAGE=$$stage \
+		RUN_SCRIPT=$(AFT_ROOT)/flow/scripts/place_report.tcl RUN_LOG_NAME_STEM=report_$$stage || exit 1; \
+done
+$(call orfs,$(1),$(2),$(3)) run REPORT_STAGE=3_5_place_dp PLACE_IMAGE=$(AFT_ROOT)/runs/$(1)_place.png \
+	RUN_SCRIPT=$(AFT_ROOT)/flow/scripts/place_image.tcl RUN_LOG_NAME_STEM=place_image
+python3 $(AFT_ROOT)/flow/scripts/place_summary.py $(1) $(3) $(AFT_ROOT)/runs/$(1)_place.txt
+endef
+
+slice-report: slice-place
+	$(call place_report,aft_slice,$(SLICE_CPUS),$(SLICE_WORK))
+
+# Top
+top-synth: kit
+	$(call orfs,aft_top,$(TOP_CPUS),$(TOP_WORK)) synth
+
+top-floorplan top-place top-cts: top-%: kit slice-abstract
+	$(call orfs,aft_top,$(TOP_CPUS),$(TOP_WORK)) $*
+
+top-report: top-place
+	$(call place_report,aft_top,$(TOP_CPUS),$(TOP_WORK))
+
+# CI: the slice through global placement on eight threads, then the checks.
+# The floorplan's timing repair and timing-driven placement are left out
+# here: the checks judge constraints, macros and supplies, not slack.
+ci-flow: kit
+	rm -rf $(CI_WORK)
+	$(call orfs,aft_slice,0-7,$(CI_WORK)) NUM_CORES=8 REMOVE_ABC_BUFFERS=1 GPL_TIMING_DRIVEN=0 \
+		SKIP_REPORT_METRICS=1 $(CI_WORK)/results/asap7/aft_slice/base/3_3_place_gp.odb
+	$(call orfs,aft_slice,0-7,$(CI_WORK)) NUM_CORES=8 run CHECK_STAGE=3_3_place_gp \
+		RUN_SCRIPT=$(AFT_ROOT)/flow/scripts/check_flow.tcl RUN_LOG_NAME_STEM=ci_checks
+	python3 $(AFT_ROOT)/flow/scripts/check_flow.py \
+		$(CI_WORK)/logs/asap7/aft_slice/base/ci_checks.log \
+		$(CI_WORK)/reports/asap7/aft_slice/base/ci_check_setup.rpt

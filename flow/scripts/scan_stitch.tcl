@@ -1,0 +1,233 @@
+# Scan stitching by location, after global placement
+# SCAN_CHAINS lists CLOCK:SCAN_IN:SCAN_OUT for each chain. The scan flops of a
+# clock are cut into as many strips as that clock has chains, west to east,
+# and each strip is threaded up and down in columns from the south.
+# A scan flop that already drives a scan output (the RTL's placeholder) stays
+# the last stage of its chain; a chain whose output is tied gets a driver cell.
+# SDFH has only QN, so every stage inverts. One inverter at the end of a chain
+# with an odd number of inverting links makes each chain as a whole pass its
+# data unchanged; inside a chain the stored values alternate in polarity, as
+# scan_chains.txt records.
+# SCAN_PASS lists FROM:TO links for chains that pass through a hardened block.
+
+set block [ord::get_db_block]
+set db [ord::get_db]
+set dbu [$block getDefUnits]
+set column_width [expr { round(5.0 * $dbu) }]
+set vt_tag [string range [lindex $::env(ASAP7_USE_VT) 0] 0 end-2]
+
+proc port_net { block name } {
+  set port [$block findBTerm $name]
+  if { $port == "NULL" } {
+    utl::error FLW 931 "No port $name for a scan chain."
+  }
+  return [$port getNet]
+}
+
+# Free an output port's net of its tie or other driver
+proc clear_driver { net } {
+  foreach iterm [$net getITerms] {
+    if { [$iterm isOutputSignal] } {
+      set inst [$iterm getInst]
+      $iterm disconnect
+      if { [string match TIE* [[$inst getMaster] getName]] } {
+        odb::dbInst_destroy $inst
+      }
+    }
+  }
+}
+
+# Scan flop that drives a net through buffers and inverters, or NULL
+proc chain_tail { net } {
+  while { $net != "NULL" } {
+    set driver NULL
+    foreach iterm [$net getITerms] {
+      if { [$iterm isOutputSignal] } {
+        set driver $iterm
+      }
+    }
+    if { $driver == "NULL" } {
+      return NULL
+    }
+    set inst [$driver getInst]
+    set master [[$inst getMaster] getName]
+    if { [string match SDFH* $master] } {
+      return $inst
+    }
+    if { ![regexp {^(BUF|INV)} $master] } {
+      return NULL
+    }
+    set net [[$inst findITerm A] getNet]
+  }
+  return NULL
+}
+
+proc end_link { block from to } {
+  if { [string first / $from] >= 0 } {
+    set source_net [[$block findITerm $from] getNet]
+  } else {
+    set source_net [port_net $block $from]
+  }
+  if { [string first / $to] >= 0 } {
+    set pin [$block findITerm $to]
+    if { $pin == "NULL" } {
+      utl::error FLW 932 "No pin $to for a scan chain."
+    }
+    if { [$pin getNet] != $source_net } {
+      $pin disconnect
+      $pin connect $source_net
+    }
+  } else {
+    set port [$block findBTerm $to]
+    if { [$port getNet] != $source_net } {
+      clear_driver [$port getNet]
+      set old_net [$port getNet]
+      $port connect $source_net
+      if { [llength [$old_net getITerms]] == 0 && [llength [$old_net getBTerms]] == 0 } {
+        odb::dbNet_destroy $old_net
+      }
+    }
+  }
+}
+
+# Chains through hardened blocks
+foreach link [env_var_or_empty SCAN_PASS] {
+  lassign [split $link :] from to
+  end_link $block $from $to
+}
+
+# Scan flops by clock
+set chains_of {}
+foreach chain $::env(SCAN_CHAINS) {
+  lassign [split $chain :] clock scan_in scan_out
+  dict lappend chains_of $clock [list $scan_in $scan_out]
+}
+set tails {}
+foreach clock [dict keys $chains_of] {
+  foreach ends [dict get $chains_of $clock] {
+    set tail [chain_tail [port_net $block [lindex $ends 1]]]
+    if { $tail != "NULL" } {
+      lappend tails $tail
+    }
+  }
+}
+set flops_of {}
+foreach clock [dict keys $chains_of] {
+  set flops {}
+  foreach cell [all_registers -clock [get_clocks $clock] -cells] {
+    set inst [sta::sta_to_db_inst $cell]
+    if { [string match SDFH* [[$inst getMaster] getName]] && [lsearch -exact $tails $inst] < 0 } {
+      lappend flops $inst
+    }
+  }
+  dict set flops_of $clock $flops
+}
+
+# Every scan flop on exactly one chain
+set listed [llength $tails]
+foreach clock [dict keys $flops_of] {
+  incr listed [llength [dict get $flops_of $clock]]
+}
+set all_scan 0
+foreach inst [$block getInsts] {
+  if { [string match SDFH* [[$inst getMaster] getName]] } {
+    incr all_scan
+  }
+}
+if { $listed != $all_scan } {
+  utl::error FLW 933 "$all_scan scan flops, but $listed are clocked by the chains' clocks\
+    ([dict keys $chains_of]) alone."
+}
+
+set report [open $::env(RESULTS_DIR)/scan_chains.txt w]
+puts $report "# chain clock scan_in scan_out length; then its flops from scan_in, each storing the inverse of the one before"
+set inverter [$db findMaster INVx2_ASAP7_75t_$vt_tag]
+set buffer [$db findMaster BUFx2_ASAP7_75t_$vt_tag]
+set chain_index 0
+
+foreach clock [dict keys $chains_of] {
+  set chains [dict get $chains_of $clock]
+  set flops {}
+  foreach inst [dict get $flops_of $clock] {
+    lassign [$inst getLocation] x y
+    lappend flops [list $inst $x $y]
+  }
+  set flops [lsort -integer -index 1 $flops]
+  set count [llength $flops]
+  set chain_count [llength $chains]
+
+  for { set k 0 } { $k < $chain_count } { incr k } {
+    lassign [lindex $chains $k] scan_in scan_out
+    set strip [lrange $flops [expr { $k * $count / $chain_count }] \
+      [expr { ($k + 1) * $count / $chain_count - 1 }]]
+    if { [llength $strip] == 0 } {
+      utl::error FLW 934 "Clock $clock has fewer scan flops than chains."
+    }
+
+    # Thread the strip: columns west to east, alternately up and down
+    set x0 [lindex $strip 0 1]
+    set span 1000000000
+    set keyed {}
+    foreach flop $strip {
+      lassign $flop inst x y
+      set column [expr { ($x - $x0) / $column_width }]
+      set along [expr { $column % 2 == 0 ? $y : $span - $y }]
+      lappend keyed [list $inst [expr { $column * $span + $along }]]
+    }
+    set ordered {}
+    foreach item [lsort -integer -index 1 $keyed] {
+      lappend ordered [lindex $item 0]
+    }
+
+    # Stitch
+    set tail [chain_tail [port_net $block $scan_out]]
+    if { $tail != "NULL" } {
+      lappend ordered $tail
+    }
+    set previous [port_net $block $scan_in]
+    set links 0
+    foreach inst $ordered {
+      if { $inst == $tail && $links % 2 } {
+        set flip [odb::dbInst_create $block $inverter "scan_polarity_$chain_index"]
+        [$flip findITerm A] connect $previous
+        set previous [odb::dbNet_create $block "scan_polarity_$chain_index"]
+        [$flip findITerm Y] connect $previous
+        lassign [$inst getLocation] x y
+        $flip setLocation $x $y
+        $flip setPlacementStatus PLACED
+      }
+      set shift_in [$inst findITerm SI]
+      $shift_in disconnect
+      $shift_in connect $previous
+      set previous [[$inst findITerm QN] getNet]
+      if { $previous == "NULL" } {
+        set previous [odb::dbNet_create $block "[$inst getName]__scan_q"]
+        [$inst findITerm QN] connect $previous
+      }
+      incr links
+    }
+    set length [llength $ordered]
+
+    # Output stage where the output was tied, inverting for an odd chain
+    if { $tail == "NULL" } {
+      set out_net [port_net $block $scan_out]
+      clear_driver $out_net
+      set last [lindex $ordered end]
+      set driver_master [expr { $length % 2 ? $inverter : $buffer }]
+      set driver [odb::dbInst_create $block $driver_master "scan_out_driver_$chain_index"]
+      [$driver findITerm A] connect $previous
+      [$driver findITerm Y] connect $out_net
+      lassign [$last getLocation] x y
+      $driver setLocation $x $y
+      $driver setPlacementStatus PLACED
+    }
+
+    puts $report "chain $chain_index $clock $scan_in $scan_out $length"
+    foreach inst $ordered {
+      puts $report "  [$inst getName]"
+    }
+    utl::info FLW 935 "Chain $chain_index on $clock: $scan_in to $scan_out, $length flops."
+    incr chain_index
+  }
+}
+close $report

@@ -1,0 +1,57 @@
+source $::env(SCRIPTS_DIR)/synth_preamble.tcl
+read_checkpoint $::env(RESULTS_DIR)/1_1_yosys_canonicalize.rtlil
+hierarchy -check -top $::env(DESIGN_NAME)
+
+# Kept modules
+# The synchronizers stay whole, so the scan scripts find their flops by instance.
+set design_modules [tee -q -s result.string select -list-mod *]
+foreach module [env_var_or_empty SYNTH_KEEP_MODULES] {
+  foreach name [lsearch -all -inline -glob $design_modules "*$module*"] {
+    setattr -mod -set keep_hierarchy 1 $name
+  }
+}
+
+# Coarse synthesis
+synth -run :fine
+if { $::env(SYNTH_HIERARCHICAL) } {
+  convert_liberty_areas
+  # Hardened blocks have no area here and are kept whole anyway.
+  foreach module [env_var_or_empty SYNTH_BLACKBOXES] {
+    setattr -mod -set keep_hierarchy 1 $module
+  }
+  keep_hierarchy -min_cost $::env(SYNTH_MINIMUM_KEEP_SIZE)
+}
+synth -flatten -run coarse:fine {*}$::env(SYNTH_ARGS)
+
+json -o $::env(RESULTS_DIR)/mem.json
+exec -- $::env(PYTHON_EXE) $::env(SCRIPTS_DIR)/mem_dump.py \
+  --max-bits $::env(SYNTH_MEMORY_MAX_BITS) $::env(RESULTS_DIR)/mem.json
+
+# Fine synthesis
+synth -top $::env(DESIGN_NAME) -run fine: {*}$::env(SYNTH_ARGS)
+chformal -remove
+delete t:\$print
+renames -wire
+opt -purge
+
+# Cell mapping
+if { [env_var_exists_and_non_empty LATCH_MAP_FILE] } {
+  techmap -map $::env(LATCH_MAP_FILE)
+}
+dfflibmap {*}$lib_args {*}$lib_dont_use_args
+opt
+setundef -zero
+log_cmd abc {*}$abc_args
+splitnets
+opt_clean -purge
+hilomap -singleton \
+  -hicell {*}$::env(TIEHI_CELL_AND_PORT) \
+  -locell {*}$::env(TIELO_CELL_AND_PORT)
+insbuf -buf {*}$::env(MIN_BUF_CELL_AND_PORTS)
+
+# Reports and netlist
+tee -o $::env(REPORTS_DIR)/synth_check.txt check
+tee -o $::env(REPORTS_DIR)/synth_stat.txt stat {*}$lib_args
+check -assert -mapped
+write_verilog -nohex -nodec $::env(RESULTS_DIR)/1_2_yosys.v
+exec cp $::env(SDC_FILE) $::env(RESULTS_DIR)/1_synth.sdc

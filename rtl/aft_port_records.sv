@@ -1,0 +1,250 @@
+// History list records of the slice's ports.
+// Each record holds the ring's base and size and the head, tail and occupancy
+// of its list, in flops behind clock gates. Appends take their entries at
+// the tail on arrival, a completion takes the head unless the list is empty,
+// and the room bit of every record is registered from its size and occupancy.
+module aft_port_records #(
+  parameter int PORT_RECORDS = 64,
+  parameter int RECORD_BITS  = 6
+) (
+  input  logic                    clk,
+  input  logic                    rst_n,
+  input  logic                    scan_en,
+
+  input  logic                    config_valid,
+  input  logic [RECORD_BITS-1:0]  config_record,
+  input  logic [10:0]             config_base,
+  input  logic [11:0]             config_size,
+
+  input  logic                    append0_valid,
+  input  logic [RECORD_BITS-1:0]  append0_record,
+  input  logic                    append1_valid,
+  input  logic [RECORD_BITS-1:0]  append1_record,
+  output logic [10:0]             append0_entry,
+  output logic [10:0]             append1_entry,
+
+  input  logic                    pop_valid,
+  input  logic [RECORD_BITS-1:0]  pop_record,
+  output logic                    pop_empty,
+  output logic [10:0]             pop_entry,
+
+  output logic [PORT_RECORDS-1:0] room
+);
+
+  // Grants that can reach one port between the occupancy behind its room bit
+  // and their own tail assignment: eight decision edges, two grants each.
+  localparam int ROOM_THRESHOLD = 16;
+
+  logic [PORT_RECORDS-1:0][10:0] base;
+  logic [PORT_RECORDS-1:0][11:0] size;
+  logic [PORT_RECORDS-1:0][10:0] head;
+  logic [PORT_RECORDS-1:0][10:0] tail;
+  logic [PORT_RECORDS-1:0][11:0] occupancy;
+
+  // Record selects
+  // The selects are AND-OR trees on a decoded record number, which maps far
+  // smaller than indexing the packed arrays.
+  logic [PORT_RECORDS-1:0] append0_decode;
+  logic [PORT_RECORDS-1:0] append1_decode;
+  logic [PORT_RECORDS-1:0] pop_decode;
+  logic [PORT_RECORDS-1:0] config_decode;
+  logic [10:0]             append0_tail;
+  logic [10:0]             append0_base;
+  logic [10:0]             append0_size;
+  logic [10:0]             append1_tail;
+  logic [10:0]             append1_base;
+  logic [10:0]             append1_size;
+  logic [10:0]             pop_base;
+  logic [10:0]             pop_size;
+  logic [11:0]             pop_occupancy;
+
+  always_comb begin
+    append0_tail = '0;
+    append0_base = '0;
+    append0_size = '0;
+    append1_tail = '0;
+    append1_base = '0;
+    append1_size = '0;
+    pop_entry = '0;
+    pop_base = '0;
+    pop_size = '0;
+    pop_occupancy = '0;
+    for (int r = 0; r < PORT_RECORDS; r++) begin
+      append0_decode[r] = append0_record == RECORD_BITS'(r);
+      append1_decode[r] = append1_record == RECORD_BITS'(r);
+      pop_decode[r] = pop_record == RECORD_BITS'(r);
+      config_decode[r] = config_record == RECORD_BITS'(r);
+      append0_tail = append0_tail | (tail[r] & {11{append0_decode[r]}});
+      append0_base = append0_base | (base[r] & {11{append0_decode[r]}});
+      append0_size = append0_size | (size[r][10:0] & {11{append0_decode[r]}});
+      append1_tail = append1_tail | (tail[r] & {11{append1_decode[r]}});
+      append1_base = append1_base | (base[r] & {11{append1_decode[r]}});
+      append1_size = append1_size | (size[r][10:0] & {11{append1_decode[r]}});
+      pop_entry = pop_entry | (head[r] & {11{pop_decode[r]}});
+      pop_base = pop_base | (base[r] & {11{pop_decode[r]}});
+      pop_size = pop_size | (size[r][10:0] & {11{pop_decode[r]}});
+      pop_occupancy = pop_occupancy | (occupancy[r] & {12{pop_decode[r]}});
+    end
+  end
+
+  // Tail assignment
+  // Entry addresses wrap at 2,048, and the last entry of a ring is
+  // base + size - 1 taken modulo 2,048.
+  logic        same_record;
+  logic [10:0] append0_last;
+  logic [10:0] append0_before_last;
+  logic [10:0] append1_last;
+  logic [10:0] append0_next;
+  logic [10:0] append0_after_next;
+  logic [10:0] append1_next;
+  logic [10:0] append0_new_tail;
+  logic [10:0] append1_new_tail;
+
+  assign same_record = append0_valid && append1_valid && append0_record == append1_record;
+
+  assign append0_last = append0_base + append0_size - 11'd1;
+  assign append0_before_last = append0_base + append0_size - 11'd2;
+  assign append1_last = append1_base + append1_size - 11'd1;
+
+  assign append0_next = append0_tail == append0_last ? append0_base : append0_tail + 11'd1;
+  assign append1_next = append1_tail == append1_last ? append1_base : append1_tail + 11'd1;
+
+  always_comb begin
+    if (append0_tail == append0_last) begin
+      append0_after_next = append0_base == append0_last ? append0_base : append0_base + 11'd1;
+    end else if (append0_tail == append0_before_last) begin
+      append0_after_next = append0_base;
+    end else begin
+      append0_after_next = append0_tail + 11'd2;
+    end
+  end
+
+  assign append0_entry = append0_tail;
+  assign append1_entry = same_record ? append0_next : append1_tail;
+  assign append0_new_tail = append0_next;
+  assign append1_new_tail = same_record ? append0_after_next : append1_next;
+
+  // Head pop
+  logic        pop_take;
+  logic [10:0] pop_last;
+  logic [10:0] pop_new_head;
+
+  assign pop_empty = pop_occupancy == '0;
+  assign pop_take = pop_valid && !pop_empty;
+  assign pop_last = pop_base + pop_size - 11'd1;
+  assign pop_new_head = pop_entry == pop_last ? pop_base : pop_entry + 11'd1;
+
+  // Records
+  // Each field group has its own clock gate, so a register loads only when
+  // its group changes and needs no hold path.
+  for (genvar r = 0; r < PORT_RECORDS; r++) begin : gen_record
+    logic config_hit;
+    logic append0_hit;
+    logic append1_hit;
+    logic pop_hit;
+
+    assign config_hit = config_valid && config_decode[r];
+    assign append0_hit = append0_valid && append0_decode[r];
+    assign append1_hit = append1_valid && append1_decode[r];
+    assign pop_hit = pop_take && pop_decode[r];
+
+    logic config_clk;
+    logic head_clk;
+    logic tail_clk;
+    logic occupancy_clk;
+
+    aft_clock_gate u_config_gate (
+      .clk         (clk),
+      .enable      (!rst_n || config_hit),
+      .test_enable (scan_en),
+      .gated_clk   (config_clk)
+    );
+
+    aft_clock_gate u_head_gate (
+      .clk         (clk),
+      .enable      (!rst_n || config_hit || pop_hit),
+      .test_enable (scan_en),
+      .gated_clk   (head_clk)
+    );
+
+    aft_clock_gate u_tail_gate (
+      .clk         (clk),
+      .enable      (!rst_n || config_hit || append0_hit || append1_hit),
+      .test_enable (scan_en),
+      .gated_clk   (tail_clk)
+    );
+
+    aft_clock_gate u_occupancy_gate (
+      .clk         (clk),
+      .enable      (!rst_n || config_hit || append0_hit || append1_hit || pop_hit),
+      .test_enable (scan_en),
+      .gated_clk   (occupancy_clk)
+    );
+
+    logic [10:0] record_base;
+    logic [11:0] record_size;
+    logic [10:0] record_head;
+    logic [10:0] record_tail;
+    logic [11:0] record_occupancy;
+    logic        record_room;
+
+    // A configuration write wins over list traffic, which the port must not
+    // have at that time.
+    always_ff @(posedge config_clk) begin
+      if (!rst_n) begin
+        record_base <= '0;
+        record_size <= '0;
+      end else begin
+        record_base <= config_base;
+        record_size <= config_size;
+      end
+    end
+
+    always_ff @(posedge head_clk) begin
+      if (!rst_n) begin
+        record_head <= '0;
+      end else if (config_hit) begin
+        record_head <= config_base;
+      end else begin
+        record_head <= pop_new_head;
+      end
+    end
+
+    always_ff @(posedge tail_clk) begin
+      if (!rst_n) begin
+        record_tail <= '0;
+      end else if (config_hit) begin
+        record_tail <= config_base;
+      end else if (append1_hit) begin
+        record_tail <= append1_new_tail;
+      end else begin
+        record_tail <= append0_new_tail;
+      end
+    end
+
+    always_ff @(posedge occupancy_clk) begin
+      if (!rst_n || config_hit) begin
+        record_occupancy <= '0;
+      end else begin
+        record_occupancy <= record_occupancy + 12'(append0_hit) + 12'(append1_hit) - 12'(pop_hit);
+      end
+    end
+
+    // Room bit
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        record_room <= 1'b0;
+      end else begin
+        record_room <= {1'b0, record_size} >= {1'b0, record_occupancy} + 13'(ROOM_THRESHOLD);
+      end
+    end
+
+    assign base[r] = record_base;
+    assign size[r] = record_size;
+    assign head[r] = record_head;
+    assign tail[r] = record_tail;
+    assign occupancy[r] = record_occupancy;
+    assign room[r] = record_room;
+  end
+
+endmodule

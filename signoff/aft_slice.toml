@@ -1,0 +1,26 @@
+include = "signoff/aft_slice.limits.toml"
+design = "designs/aft_slice.json"
+patience = 3
+
+[files]
+synth = "build/aft_slice/results/asap7/aft_slice/base/1_2_yosys.v"
+odb = "build/aft_slice/results/asap7/aft_slice/base/6_final.odb"
+gds = "build/aft_slice/results/asap7/aft_slice/base/6_final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/aft_slice_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/aft_slice_shift.sdc"]
+
+[[macro]]
+name = "fakeregfile_128x64"
+model = ["macros/fakeregfile_128x64.sv"]
+
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in after the floorplan and the chains are stitched by location after global placement"
