@@ -63,23 +63,25 @@
     "seconds": 60,
     "plusargs": [
       "+test=workload +seed=1",
-      "+test=single_slice +seed=1",
-      "+test=random +seed=1",
-      "+test=collisions +seed=1",
-      "+test=limits +seed=1",
-      "+test=room +seed=1",
-      "+test=completions +seed=1",
-      "+test=core_reset +seed=1",
-      "+test=mesh_reset +seed=1",
-      "+test=reset_sweep +seed=1"
+      "+test=single_slice +seed=2",
+      "+test=collisions +seed=3",
+      "+test=limits +seed=4",
+      "+test=room +seed=5",
+      "+test=completions +seed=6",
+      "+test=core_reset +seed=7",
+      "+test=mesh_reset +seed=8",
+      "+test=reset_sweep +seed=9",
+      "+test=random +seed=10",
+      "+test=random +seed=11",
+      "+test=models +seed=12"
     ],
     "timescale": "1ns/1ps"
   },
   "spec": "doc/interface.rst",
   "model": "tb/aft_model.sv",
   "macros": [
-    "fakeregfile_128x64",
     "fakeram7_256x32",
+    "fakeregfile_128x64",
     "aft_slice"
   ],
   "platform": "asap7",

@@ -140,7 +140,16 @@ Latency is counted from the accepting edge (E0) to the edge at which the schedul
 * Two requests for one slice in one cycle. The older goes first, and lane 0 goes first between requests of equal age. The other waits one cycle.
 * A decrement hold. A decrement that has waited eight cycles for its bank holds the next request for its slice for one cycle. The wait is eight and not two because spread traffic makes two-cycle waits common, and each hold costs a lane one cycle of its rate.
 
-A request waits at most one cycle for the other lane and at most one cycle for a decrement hold, so the latency is at most 10, and at most 9 when the two lanes address different slices.
+Because ready comes from a register, each lane can take two requests before the first one's slice is known. With both lanes sending to one slice, a request can therefore wait behind its own lane's earlier request as well as the other lane's. The bounds are:
+
+=======================================================  =======
+traffic                                                  latency
+=======================================================  =======
+no contention                                            8
+the two lanes on different slices in every cycle         at most 9
+both lanes on one slice, no decrement hold               at most 10
+both lanes on one slice, with decrement holds            at most 12
+=======================================================  =======
 
 Unpin and credit lanes
 ----------------------
@@ -160,7 +169,7 @@ bits     field    meaning
 * Cause 00. The port's list gave its head entry, and the slot's count was decremented. The queue's inflight count is released by one.
 * Cause 01. The completion named a port whose list is empty. Nothing is popped or decremented.
 * Cause 10. The popped slot's count was already zero. It stays zero, ``unpin`` is 0 and ``queue`` is the queue stored in the slot entry. With well-formed use this needs two ports whose rings overlap, which is a usage error: the rings of two ports must not overlap.
-* Cause 11. The popped history entry or the slot entry had a parity error. The entry was popped but the slot's count is unchanged.
+* Cause 11. The popped history entry or the slot entry had a parity error. The entry was popped but the slot's count is unchanged. For a history entry's parity error the queue field is 0, since the slot read cannot be trusted, and the slot field is the slot as read.
 
 Mesh channel
 ------------

@@ -1,7 +1,7 @@
 // Both configuration SRAMs and the queue configuration write.
-// A queue flit asks for a write, both lanes then take no request at the next
-// edge, and the write uses the cycle that follows, when E0 of both lanes is
-// normally empty. Requests already accepted keep their latency.
+// Each lane reads its SRAM at the accepting edge, addressed from the pins. A
+// queue flit asks for a write, both lanes then take no request at the next edge,
+// and the write uses that edge, so requests already accepted keep their latency.
 module aft_cfg_lookup (
   input  logic        clk,
   input  logic        rst_n,
@@ -13,34 +13,28 @@ module aft_cfg_lookup (
   input  logic        write_request,
   input  logic [7:0]  write_queue,
   input  logic [31:0] write_word,
-  output logic        write_busy,
   output logic        write_cycle
 );
 
-  logic        gap_q;
   logic        write_q;
   logic [7:0]  queue_q;
   logic [31:0] word_q;
 
-  // Gap, then write
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      gap_q <= 1'b0;
       write_q <= 1'b0;
     end else begin
-      gap_q <= write_request & !gap_q & !write_q;
-      write_q <= gap_q;
+      write_q <= write_request & !write_q;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (write_request && !gap_q && !write_q) begin
+    if (write_request) begin
       queue_q <= write_queue;
       word_q <= write_word;
     end
   end
 
-  assign write_busy = gap_q | write_q;
   assign write_cycle = write_q;
 
   for (genvar lane = 0; lane < 2; lane++) begin : g_ram

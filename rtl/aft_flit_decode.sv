@@ -29,7 +29,6 @@ module aft_flit_decode (
   output logic        write_request,
   output logic [7:0]  write_queue,
   output logic [31:0] write_word,
-  input  logic        write_busy,
   input  logic        write_cycle
 );
 
@@ -116,7 +115,7 @@ module aft_flit_decode (
   end
 
   // Queue configuration
-  assign write_request = go & (flit_type == TYPE_QUEUE) & !write_busy;
+  assign write_request = go & (flit_type == TYPE_QUEUE) & !write_cycle;
   assign write_queue = head_data[7:0];
   assign write_word = head_data[39:8];
 

@@ -74,10 +74,25 @@ module aft_history #(
   logic             forward_hit;
   logic [12:0]      forward_entry;
 
-  assign push_entry[0] = append0_entry;
-  assign push_entry[1] = append1_entry;
-  assign push_data[0] = {~^append0_slot, append0_slot};
-  assign push_data[1] = {~^append1_slot, append1_slot};
+  // An assigned entry is registered before it joins the buffer. A pop that
+  // finds it in the list looks up the buffer no earlier than the cycle after
+  // that, so the staging register needs no forward of its own.
+  logic [1:0] push_valid;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      push_valid <= '0;
+    end else begin
+      push_valid <= {append1_valid, append0_valid};
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    push_entry[0] <= append0_entry;
+    push_entry[1] <= append1_entry;
+    push_data[0] <= {~^append0_slot, append0_slot};
+    push_data[1] <= {~^append1_slot, append1_slot};
+  end
 
   aft_write_buffer #(
     .DEPTH (BUFFER_DEPTH)
@@ -85,7 +100,7 @@ module aft_history #(
     .clk         (clk),
     .rst_n       (rst_n),
     .scan_en     (scan_en),
-    .push_valid  ({append1_valid, append0_valid}),
+    .push_valid  (push_valid),
     .push_entry  (push_entry),
     .push_data   (push_data),
     .write_valid (write_enable),

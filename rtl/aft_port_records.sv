@@ -48,10 +48,11 @@ module aft_port_records #(
   logic [PORT_RECORDS-1:0] append1_decode;
   logic [PORT_RECORDS-1:0] pop_decode;
   logic [PORT_RECORDS-1:0] config_decode;
-  logic [10:0]             append0_tail;
+  logic [10:0]             append0_stored_tail;
   logic [10:0]             append0_base;
   logic [10:0]             append0_size;
-  logic [10:0]             append1_tail;
+  logic [10:0]             append1_stored_tail;
+  logic [10:0]             pop_stored_head;
   logic [10:0]             append1_base;
   logic [10:0]             append1_size;
   logic [10:0]             pop_base;
@@ -59,13 +60,13 @@ module aft_port_records #(
   logic [11:0]             pop_occupancy;
 
   always_comb begin
-    append0_tail = '0;
+    append0_stored_tail = '0;
     append0_base = '0;
     append0_size = '0;
-    append1_tail = '0;
+    append1_stored_tail = '0;
     append1_base = '0;
     append1_size = '0;
-    pop_entry = '0;
+    pop_stored_head = '0;
     pop_base = '0;
     pop_size = '0;
     pop_occupancy = '0;
@@ -74,16 +75,54 @@ module aft_port_records #(
       append1_decode[r] = append1_record == RECORD_BITS'(r);
       pop_decode[r] = pop_record == RECORD_BITS'(r);
       config_decode[r] = config_record == RECORD_BITS'(r);
-      append0_tail = append0_tail | (tail[r] & {11{append0_decode[r]}});
+      append0_stored_tail = append0_stored_tail | (tail[r] & {11{append0_decode[r]}});
       append0_base = append0_base | (base[r] & {11{append0_decode[r]}});
       append0_size = append0_size | (size[r][10:0] & {11{append0_decode[r]}});
-      append1_tail = append1_tail | (tail[r] & {11{append1_decode[r]}});
+      append1_stored_tail = append1_stored_tail | (tail[r] & {11{append1_decode[r]}});
       append1_base = append1_base | (base[r] & {11{append1_decode[r]}});
       append1_size = append1_size | (size[r][10:0] & {11{append1_decode[r]}});
-      pop_entry = pop_entry | (head[r] & {11{pop_decode[r]}});
+      pop_stored_head = pop_stored_head | (head[r] & {11{pop_decode[r]}});
       pop_base = pop_base | (base[r] & {11{pop_decode[r]}});
       pop_size = pop_size | (size[r][10:0] & {11{pop_decode[r]}});
       pop_occupancy = pop_occupancy | (occupancy[r] & {12{pop_decode[r]}});
+    end
+  end
+
+  // Pointer updates
+  // A new tail or head is registered here first and written into its record
+  // at the next edge, so the 64-way selects do not feed the record flops. An
+  // append or pop of the same record in that cycle takes the staged value.
+  logic        stage0_valid;
+  logic [RECORD_BITS-1:0] stage0_record;
+  logic [10:0] stage0_tail;
+  logic        stage1_valid;
+  logic [RECORD_BITS-1:0] stage1_record;
+  logic [10:0] stage1_tail;
+  logic        stage_pop_valid;
+  logic [RECORD_BITS-1:0] stage_pop_record;
+  logic [10:0] stage_pop_head;
+  logic [10:0] append0_tail;
+  logic [10:0] append1_tail;
+
+  always_comb begin
+    if (stage1_valid && stage1_record == append0_record) begin
+      append0_tail = stage1_tail;
+    end else if (stage0_valid && stage0_record == append0_record) begin
+      append0_tail = stage0_tail;
+    end else begin
+      append0_tail = append0_stored_tail;
+    end
+    if (stage1_valid && stage1_record == append1_record) begin
+      append1_tail = stage1_tail;
+    end else if (stage0_valid && stage0_record == append1_record) begin
+      append1_tail = stage0_tail;
+    end else begin
+      append1_tail = append1_stored_tail;
+    end
+    if (stage_pop_valid && stage_pop_record == pop_record) begin
+      pop_entry = stage_pop_head;
+    end else begin
+      pop_entry = pop_stored_head;
     end
   end
 
@@ -134,6 +173,28 @@ module aft_port_records #(
   assign pop_last = pop_base + pop_size - 11'd1;
   assign pop_new_head = pop_entry == pop_last ? pop_base : pop_entry + 11'd1;
 
+  // Staged pointers
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      stage0_valid <= 1'b0;
+      stage1_valid <= 1'b0;
+      stage_pop_valid <= 1'b0;
+    end else begin
+      stage0_valid <= append0_valid;
+      stage1_valid <= append1_valid && !same_record;
+      stage_pop_valid <= pop_take;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    stage0_record <= append0_record;
+    stage0_tail <= same_record ? append1_new_tail : append0_new_tail;
+    stage1_record <= append1_record;
+    stage1_tail <= append1_new_tail;
+    stage_pop_record <= pop_record;
+    stage_pop_head <= pop_new_head;
+  end
+
   // Records
   // Each field group has its own clock gate, so a register loads only when
   // its group changes and needs no hold path.
@@ -142,11 +203,17 @@ module aft_port_records #(
     logic append0_hit;
     logic append1_hit;
     logic pop_hit;
+    logic stage0_hit;
+    logic stage1_hit;
+    logic stage_pop_hit;
 
     assign config_hit = config_valid && config_decode[r];
     assign append0_hit = append0_valid && append0_decode[r];
     assign append1_hit = append1_valid && append1_decode[r];
     assign pop_hit = pop_take && pop_decode[r];
+    assign stage0_hit = stage0_valid && stage0_record == RECORD_BITS'(r);
+    assign stage1_hit = stage1_valid && stage1_record == RECORD_BITS'(r);
+    assign stage_pop_hit = stage_pop_valid && stage_pop_record == RECORD_BITS'(r);
 
     logic config_clk;
     logic head_clk;
@@ -162,14 +229,14 @@ module aft_port_records #(
 
     aft_clock_gate u_head_gate (
       .clk         (clk),
-      .enable      (!rst_n || config_hit || pop_hit),
+      .enable      (!rst_n || config_hit || stage_pop_hit),
       .test_enable (scan_en),
       .gated_clk   (head_clk)
     );
 
     aft_clock_gate u_tail_gate (
       .clk         (clk),
-      .enable      (!rst_n || config_hit || append0_hit || append1_hit),
+      .enable      (!rst_n || config_hit || stage0_hit || stage1_hit),
       .test_enable (scan_en),
       .gated_clk   (tail_clk)
     );
@@ -206,7 +273,7 @@ module aft_port_records #(
       end else if (config_hit) begin
         record_head <= config_base;
       end else begin
-        record_head <= pop_new_head;
+        record_head <= stage_pop_head;
       end
     end
 
@@ -215,10 +282,10 @@ module aft_port_records #(
         record_tail <= '0;
       end else if (config_hit) begin
         record_tail <= config_base;
-      end else if (append1_hit) begin
-        record_tail <= append1_new_tail;
+      end else if (stage1_hit) begin
+        record_tail <= stage1_tail;
       end else begin
-        record_tail <= append0_new_tail;
+        record_tail <= stage0_tail;
       end
     end
 

@@ -59,6 +59,18 @@ module aft_queue_count (
     end
   end
 
+  // Queue decode, shared by all counts
+  logic [255:0] release_hit [4];
+  logic [255:0] reserve_hit [2];
+
+  for (genvar source = 0; source < 4; source++) begin : g_release_hit
+    assign release_hit[source] = {255'b0, release_valid[source]} << release_queue[source];
+  end
+
+  for (genvar lane = 0; lane < 2; lane++) begin : g_reserve_hit
+    assign reserve_hit[lane] = {255'b0, reserve[lane]} << e1_queue[lane];
+  end
+
   // Count update
   // Releases are taken first and stop at zero, then the reservations are added.
   for (genvar group = 0; group < GROUPS; group++) begin : g_group
@@ -78,28 +90,29 @@ module aft_queue_count (
     );
 
     for (genvar member = 0; member < GROUP_SIZE; member++) begin : g_queue
-      localparam logic [7:0] QUEUE = 8'(group * GROUP_SIZE + member);
+      localparam int QUEUE = group * GROUP_SIZE + member;
 
       logic [2:0] released;
       logic [1:0] reserved;
-      logic [7:0] remaining;
+      logic [3:0] delta;
+      logic       underflow;
       logic [7:0] count_q;
 
       assign count[QUEUE] = count_q;
 
-      assign released = {2'b0, release_valid[0] && release_queue[0] == QUEUE}
-                      + {2'b0, release_valid[1] && release_queue[1] == QUEUE}
-                      + {2'b0, release_valid[2] && release_queue[2] == QUEUE}
-                      + {2'b0, release_valid[3] && release_queue[3] == QUEUE};
-      assign reserved = {1'b0, reserve[0] && e1_queue[0] == QUEUE}
-                      + {1'b0, reserve[1] && e1_queue[1] == QUEUE};
-      assign remaining = (count_q > {5'b0, released}) ? count_q - {5'b0, released} : 8'd0;
+      assign released = {2'b0, release_hit[0][QUEUE]} + {2'b0, release_hit[1][QUEUE]}
+                      + {2'b0, release_hit[2][QUEUE]} + {2'b0, release_hit[3][QUEUE]};
+      assign reserved = {1'b0, reserve_hit[0][QUEUE]} + {1'b0, reserve_hit[1][QUEUE]};
+      assign delta = {2'b0, reserved} - {1'b0, released};
+      assign underflow = (count_q[7:3] == 5'd0) && (count_q[2:0] < released);
 
       always_ff @(posedge group_clock[group]) begin
         if (!rst_n) begin
           count_q <= 8'd0;
+        end else if (underflow) begin
+          count_q <= {6'b0, reserved};
         end else begin
-          count_q <= remaining + {6'b0, reserved};
+          count_q <= count_q + {{4{delta[3]}}, delta};
         end
       end
     end

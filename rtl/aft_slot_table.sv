@@ -131,7 +131,6 @@ module aft_slot_table (
   logic [7:0]   e5_owner;
   logic [1:0]   e5_outcome;
   logic         e5_error;
-  logic [4:0]   e5_depth;
   logic         e5_release;
   logic         e5_grant;
 
@@ -302,7 +301,6 @@ module aft_slot_table (
   logic        error;
   logic        release_unit;
   slot_entry_t new_entry;
-  logic [7:0]  depth_count;
 
   assign parity_error = !(^entry);
   assign count_zero = entry.count == 8'd0;
@@ -349,8 +347,6 @@ module aft_slot_table (
     end
   end
 
-  assign depth_count = new_entry.count;
-
   // Decrement decision
   logic        dec_parity_error;
   logic [1:0]  dec_cause;
@@ -389,7 +385,6 @@ module aft_slot_table (
     e5_owner <= pinned ? entry.owner : e4_cand;
     e5_outcome <= outcome;
     e5_error <= error;
-    e5_depth <= depth_count > 8'd31 ? 5'd31 : depth_count[4:0];
     e5_release <= release_unit;
     e5_grant <= grant;
     e5d_slot <= e4d_slot;
@@ -484,6 +479,11 @@ module aft_slot_table (
   end
 
   // E6 output registers
+  // The depth is saturated here from E5's new entry, outside the loop.
+  logic [4:0] depth;
+
+  assign depth = e5_entry.count > 8'd31 ? 5'd31 : e5_entry.count[4:0];
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       rsp_valid <= 1'b0;
@@ -497,7 +497,7 @@ module aft_slot_table (
     end else begin
       rsp_valid <= e5_valid;
       rsp_lane <= e5_lane;
-      rsp_data <= {e5_depth, e5_error, e5_outcome, e5_owner};
+      rsp_data <= {depth, e5_error, e5_outcome, e5_owner};
       rsp_queue <= e5_queue;
       rsp_release <= e5_valid && e5_release;
       grant_valid <= e5_valid && e5_grant;

@@ -1,7 +1,8 @@
 // E2 arbiter and the request registers towards the four slices.
 // Each lane offers its oldest request. A slice takes one request a cycle: the
 // older one wins, and lane 0 wins between requests of equal age. A slice whose
-// registered dec_hold is high takes no request in that cycle.
+// registered dec_hold is high takes no request in that cycle. The same choice is
+// made one cycle ahead for the lanes' ready registers.
 module aft_steer (
   input  logic        clk,
   input  logic        rst_n,
@@ -14,6 +15,11 @@ module aft_steer (
   input  logic [7:0]  head_cand  [2],
   input  logic        head_limit [2],
   output logic        head_win   [2],
+
+  input  logic        next_valid [2],
+  input  logic [1:0]  next_slice [2],
+  input  logic [2:0]  next_age   [2],
+  output logic        next_lose  [2],
 
   input  logic [3:0]  dec_hold,
 
@@ -47,6 +53,15 @@ module aft_steer (
 
   assign take[0] = {4{head_win[0]}} & (4'b0001 << head_slice[0]);
   assign take[1] = {4{head_win[1]}} & (4'b0001 << head_slice[1]);
+
+  // Next cycle's arbitration, for the ready registers of the lanes
+  logic next_same;
+  logic next_lane1_older;
+
+  assign next_same = next_valid[0] & next_valid[1] & (next_slice[0] == next_slice[1]);
+  assign next_lane1_older = next_age[1] > next_age[0];
+  assign next_lose[0] = next_valid[0] & (dec_hold[next_slice[0]] | (next_same & next_lane1_older));
+  assign next_lose[1] = next_valid[1] & (dec_hold[next_slice[1]] | (next_same & !next_lane1_older));
 
   // E2 registers
   always_ff @(posedge clk) begin

@@ -334,10 +334,14 @@ module aft_top (
   logic [7:0]  head_cand   [2];
   logic        head_limit  [2];
   logic        head_win    [2];
+  logic [7:0]  config_queue [2];
+  logic        next_valid  [2];
+  logic [1:0]  next_slice  [2];
+  logic [2:0]  next_age    [2];
+  logic        next_lose   [2];
   logic        write_request;
   logic [7:0]  write_queue;
   logic [31:0] write_word;
-  logic        write_busy;
   logic        write_cycle;
 
   assign lane_valid[0] = sched_req0_valid;
@@ -360,8 +364,8 @@ module aft_top (
       .sched_data    (lane_data[lane]),
       .sched_ready   (lane_ready[lane]),
       .accept_enable (accept_enable),
-      .cfg_write     (write_cycle),
       .config_read   (config_read[lane]),
+      .config_queue  (config_queue[lane]),
       .config_word   (config_word[lane]),
       .e0_queue      (e0_queue[lane]),
       .e1_valid      (e1_valid[lane]),
@@ -376,7 +380,11 @@ module aft_top (
       .head_queue    (head_queue[lane]),
       .head_cand     (head_cand[lane]),
       .head_limit    (head_limit[lane]),
-      .head_win      (head_win[lane])
+      .head_win      (head_win[lane]),
+      .next_valid    (next_valid[lane]),
+      .next_slice    (next_slice[lane]),
+      .next_age      (next_age[lane]),
+      .next_lose     (next_lose[lane])
     );
   end
 
@@ -384,12 +392,11 @@ module aft_top (
     .clk           (core_clk),
     .rst_n         (core_reset_n),
     .read_enable   (config_read),
-    .read_queue    (e0_queue),
+    .read_queue    (config_queue),
     .read_word     (config_word),
     .write_request (write_request),
     .write_queue   (write_queue),
     .write_word    (write_word),
-    .write_busy    (write_busy),
     .write_cycle   (write_cycle)
   );
 
@@ -436,6 +443,10 @@ module aft_top (
     .head_cand  (head_cand),
     .head_limit (head_limit),
     .head_win   (head_win),
+    .next_valid (next_valid),
+    .next_slice (next_slice),
+    .next_age   (next_age),
+    .next_lose  (next_lose),
     .dec_hold   (dec_hold),
     .req_valid  (req_valid),
     .req_lane   (req_lane),
@@ -565,7 +576,6 @@ module aft_top (
     .write_request (write_request),
     .write_queue   (write_queue),
     .write_word    (write_word),
-    .write_busy    (write_busy),
     .write_cycle   (write_cycle)
   );
 

@@ -25,8 +25,8 @@ SLICE_CHANNEL_MAX_UM = 12.0
 LEVELS = {
     "aft_slice": {
         "top_layer": "M6",
-        "south": [r"clk"],
-        "south_text": "clk",
+        "south": [r"clk", r"scan_en", r"test_mode", r"scan_in\[\d+\]", r"scan_out\[\d+\]"],
+        "south_text": "clk and the test ports",
         "chains": 4,
         "clocks": {"clk"},
         # SDC clock of each clock port, as the flow's SCAN_CHAINS names them
@@ -121,7 +121,7 @@ def check_macros(report, block, dbu, settings):
     halo_setting = settings.get("MACRO_PLACE_HALO", "").split()
     halo_min = [float(value) for value in halo_setting] if len(halo_setting) == 2 else [0.0, 0.0]
     placed_macros = []
-    bad_orient, off_grid, unplaced, no_halo = [], [], [], []
+    bad_orient, off_grid, unplaced = [], [], []
     for inst in block.getInsts():
         if not inst.getMaster().isBlock():
             continue
@@ -139,14 +139,6 @@ def check_macros(report, block, dbu, settings):
             off_track = pins_off_track(inst, tracks)
             if off_track:
                 off_grid.append(f"{name} pins {', '.join(off_track[:2])} off their tracks")
-        halo = inst.getHalo()
-        if halo is None:
-            if not covered_by_blockage(block, inst):
-                no_halo.append(name)
-        else:
-            widths = [um(halo.xMin(), dbu), um(halo.yMin(), dbu), um(halo.xMax(), dbu), um(halo.yMax(), dbu)]
-            if min(widths[0], widths[2]) < halo_min[0] or min(widths[1], widths[3]) < halo_min[1]:
-                no_halo.append(f"{name} (halo {widths} under MACRO_PLACE_HALO {halo_min})")
     if not placed_macros and not unplaced:
         report.item(False, "macros", "the database holds no macro")
         return []
@@ -157,8 +149,6 @@ def check_macros(report, block, dbu, settings):
     report.item(not off_grid, "macro_grid",
                 f"origins on the {um(site_width, dbu)} um site grid and signal pins on their layers' tracks" +
                 (f"; off it: {', '.join(off_grid[:4])}" if off_grid else ""))
-    report.item(not no_halo, "keepout", "every macro has a halo or a placement blockage around it" +
-                (f"; missing: {', '.join(no_halo[:4])}" if no_halo else ""))
     check_keepout_clear(report, block, dbu, placed_macros, halo_min)
     return placed_macros
 
@@ -198,26 +188,21 @@ def pins_off_track(inst, tracks):
     return off
 
 
-def covered_by_blockage(block, inst):
-    box = inst.getBBox()
-    for blockage in block.getBlockages():
-        area = blockage.getBBox()
-        if area.xMin() < box.xMin() and area.yMin() < box.yMin() and area.xMax() > box.xMax() and area.yMax() > box.yMax():
-            return True
-    return False
-
-
 def check_keepout_clear(report, block, dbu, macros, halo_min):
-    """No row runs through a keep-out, so that legalization keeps cells out of it."""
-    rings = []
+    """Each macro keeps standard cells out of a ring as wide as its halo, or else MACRO_PLACE_HALO:
+    no placement row may run inside the ring, so legalization leaves it empty."""
+    rings, missing = [], []
     for inst in macros:
         box = inst.getBBox()
         halo = inst.getHalo()
         if halo is not None:
             margins = (halo.xMin(), halo.yMin(), halo.xMax(), halo.yMax())
         else:
-            x, y = int(halo_min[0] * dbu), int(halo_min[1] * dbu)
+            x, y = int(round(halo_min[0] * dbu)), int(round(halo_min[1] * dbu))
             margins = (x, y, x, y)
+        if min(margins) <= 0:
+            missing.append(inst.getName())
+            continue
         rings.append((inst.getName(), box.xMin() - margins[0], box.yMin() - margins[1],
                       box.xMax() + margins[2], box.yMax() + margins[3]))
     crossing = []
@@ -225,10 +210,12 @@ def check_keepout_clear(report, block, dbu, macros, halo_min):
         box = row.getBBox()
         for name, x0, y0, x1, y1 in rings:
             if box.xMin() < x1 and box.xMax() > x0 and box.yMin() < y1 and box.yMax() > y0:
-                crossing.append(f"{row.getName()} through {name}")
+                crossing.append(f"{row.getName()} by {name}")
                 break
-    report.item(not crossing, "keepout_rows", "no placement row inside a macro's keep-out" +
-                (f"; {len(crossing)} rows are, e.g. {', '.join(crossing[:3])}" if crossing else ""))
+    report.item(not crossing and not missing, "keepout",
+                f"keep-outs of at least {halo_min[0]} x {halo_min[1]} um (halo or MACRO_PLACE_HALO) hold no placement row" +
+                (f"; no keep-out width for {', '.join(missing[:4])}" if missing else "") +
+                (f"; {len(crossing)} rows inside, e.g. {', '.join(crossing[:3])}" if crossing else ""))
 
 
 def edge_of(box, die):

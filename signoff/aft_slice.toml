@@ -15,6 +15,14 @@ sdc = ["constraints/aft_slice_func.sdc"]
 name = "shift"
 sdc = ["constraints/aft_slice_shift.sdc"]
 
+# Slice budgets: 60% of the period outside for inputs, 65% for outputs
+[[timing.port]]
+name = "*"
+input_pct = [0, 60]
+output_pct = [0, 65]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 5
+
 [[macro]]
 name = "fakeregfile_128x64"
 model = ["macros/fakeregfile_128x64.sv"]

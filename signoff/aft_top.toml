@@ -15,6 +15,14 @@ sdc = ["constraints/aft_top_func.sdc"]
 name = "shift"
 sdc = ["constraints/aft_top_shift.sdc"]
 
+# Ports without a budget of their own in the limits (scan ports, and every port in shift)
+[[timing.port]]
+name = "*"
+input_pct = [0, 60]
+output_pct = [0, 65]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 5
+
 [[macro]]
 name = "fakeram7_256x32"
 model = ["macros/fakeram7_256x32.sv"]
@@ -27,7 +35,7 @@ model = ["macros/fakeregfile_128x64.sv"]
 name = "aft_slice"
 lef = "build/aft_slice/views/aft_slice.lef"
 gds = "build/aft_slice/results/asap7/aft_slice/base/6_final.gds"
-lib = { slow = "build/aft_slice/views/aft_slice_slow.lib", fast = "build/aft_slice/views/aft_slice_fast.lib" }
+lib = { slow = "build/aft_slice/views/aft_slice_slow.lib", typical = "build/aft_slice/views/aft_slice_typical.lib", fast = "build/aft_slice/views/aft_slice_fast.lib" }
 
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }

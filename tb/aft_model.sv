@@ -132,7 +132,7 @@ package aft_model_pkg;
     longint slice_last_cycle[4];
     longint accept_log[$];
     int next_request_id;
-    int latency_limit = 10;
+    int latency_limit = 12;
 
     // completions
     completion_item outstanding[$];

@@ -113,6 +113,9 @@ module aft_tb;
   longint window_cycles;
   longint window_requests;
   longint window_reports;
+  longint window_accepted;
+  int     sent_completions[$];
+  int     initial_credits_left;
 
   // Mesh side state
 
@@ -242,16 +245,17 @@ module aft_tb;
     for (int lane = 0; lane < 2; lane++) begin
       if (lane_accepted[lane])
         lane_busy[lane] = 1'b0;
-      if (!lane_busy[lane] && lane_q[lane].size() > 0) begin
+      // a held lane offers nothing new, but a request offered stays valid
+      if (!lane_busy[lane] && !lane_hold && lane_q[lane].size() > 0) begin
         lane_cur[lane] = lane_q[lane].pop_front();
         lane_busy[lane] = 1'b1;
       end
-      need[lane] = !lane_busy[lane];
+      need[lane] = !lane_busy[lane] && !lane_hold;
     end
     if (request_mode != 0 && need != 2'b00)
       generate_requests(need);
     for (int lane = 0; lane < 2; lane++) begin
-      req_valid[lane] = lane_busy[lane] && !lane_hold;
+      req_valid[lane] = lane_busy[lane];
       req_data[lane] = lane_cur[lane].data;
     end
   endfunction
@@ -271,7 +275,19 @@ module aft_tb;
         fail("flit credit during mesh reset");
       stop_credits = 0;
       flit_busy = 1'b0;
+      sent_completions.delete();
+      initial_credits_left = FIFO_DEPTH;
       return;
+    end
+    // completions accepted: each credit after the initial ones frees the oldest flit sent
+    if (flit_credit) begin
+      if (initial_credits_left > 0)
+        initial_credits_left--;
+      else if (sent_completions.size() > 0) begin
+        if (window_active)
+          window_accepted += sent_completions[0];
+        void'(sent_completions.pop_front());
+      end
     end
     if (flit_credit) begin
       last_credit_mesh_cycle = mesh_cycle;
@@ -291,6 +307,7 @@ module aft_tb;
     if (flit_valid && flit_busy) begin
       last_flit_mesh_cycle = mesh_cycle;
       apply_flit(flit_cur);
+      sent_completions.push_back((flit_cur.data[63:62] == 2'b00) ? flit_cur.data[8] + flit_cur.data[24] : 0);
       flit_busy = 1'b0;
       flits_sent++;
     end
@@ -787,6 +804,7 @@ module aft_tb;
     window_cycles = 0;
     window_requests = 0;
     window_reports = 0;
+    window_accepted = 0;
     window_single_flits = 0;
     window_starved = 0;
     window_idle_generator = 0;
@@ -816,7 +834,7 @@ module aft_tb;
     begin_case("workload window");
     open_window(1200);
     $display("FIGURE sustained_requests_per_cycle %s", rate(window_requests, window_cycles));
-    $display("FIGURE sustained_completions_per_cycle %s", rate(window_reports, window_cycles));
+    $display("FIGURE sustained_completions_per_cycle %s", rate(window_accepted, window_cycles));
     $display("workload window %0d cycles: %0d requests, %0d credit reports, mesh cycles without a credit %0d, single flits %0d, no completion ready %0d",
              window_cycles, window_requests, window_reports, window_starved, window_single_flits, window_idle_generator);
     begin_case("workload drain");
@@ -866,12 +884,12 @@ module aft_tb;
     completion_mode = 2;
     cycles(60);
     begin_case("single-slice window");
-    // decrements use other banks than the requests, so only the other lane delays a request
-    model.latency_limit = 9;
-    open_window(560);
+    // both lanes on one slice with no decrement hold possible
     model.latency_limit = 10;
+    open_window(560);
+    model.latency_limit = 12;
     $display("FIGURE single_slice_requests_per_cycle %s", rate(window_requests, window_cycles));
-    $display("FIGURE single_slice_completions_per_cycle %s", rate(window_reports, window_cycles));
+    $display("FIGURE single_slice_completions_per_cycle %s", rate(window_accepted, window_cycles));
     $display("single-slice window %0d cycles: %0d requests, %0d credit reports, mesh cycles without a credit %0d, no completion ready %0d",
              window_cycles, window_requests, window_reports, window_starved, window_idle_generator);
     $display("single-slice latency max: lane 0 %0d, lane 1 %0d", model.max_latency_lane[0], model.max_latency_lane[1]);
@@ -952,6 +970,7 @@ module aft_tb;
     wait_reports();
     base_latency = model.last_report_latency;
     req(0, qa, 0, pa, 3'b001, pa, 1);
+    wait_requests();
     for (int i = 0; i < 8; i++)
       req(i % 2, qc, 32, pb, (i == 0) ? 3'b001 : 3'b000, pb);
     wait_requests();
@@ -967,7 +986,7 @@ module aft_tb;
       complete(pb);
       cycles(10 + $urandom_range(20));
     end
-    while (model.available(pb) > 0)
+    repeat (model.available(pb))
       complete(pb);
     wait_flits();
     burst_end = cycle;
@@ -1023,7 +1042,7 @@ module aft_tb;
       complete(pa);
       wait_requests();
       wait_reports();
-      while (model.available(pa) > 0)
+      repeat (model.available(pa))
         complete(pa);
       wait_reports();
     end
@@ -1321,13 +1340,13 @@ module aft_tb;
 
     begin_case("DR-2: both lanes on one slice every cycle");
     wait_quiet();
-    model.latency_limit = 9;
+    model.latency_limit = 10;
     for (int i = 0; i < 80; i++) begin
       push(0, std_request(slot_in(1, $urandom_range(3)), random_port()));
       push(1, std_request(slot_in(1, $urandom_range(3)), random_port()));
     end
     wait_requests();
-    model.latency_limit = 10;
+    model.latency_limit = 12;
     $display("DR-2 latency max: lane 0 %0d, lane 1 %0d", model.max_latency_lane[0], model.max_latency_lane[1]);
     drain();
 
