@@ -61,3 +61,12 @@ set_input_delay {*}$outside -max [expr {0.60 * $core_period}] $slice_data_inputs
 set_input_delay {*}$outside -min 0 $slice_data_inputs
 set_output_delay {*}$outside -max [expr {0.65 * $core_period}] [all_outputs]
 set_output_delay {*}$outside -min 0 [all_outputs]
+
+# Test inputs in the flow
+# The flow times scan_en and test_mode against the 1.25 ns clock, but they only switch in
+# scan shift (10 ns), where they keep 60% of that period. The flow therefore gives them no
+# outside delay, so that repair buffers their fanout for shift hold without chasing a
+# functional setup that no sign-off mode has.
+if {$sdc_mode eq "flow"} {
+  set_input_delay {*}$outside -max 0 [get_ports {scan_en test_mode}]
+}

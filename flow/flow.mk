@@ -21,11 +21,11 @@ endef
 
 SLICE_WORK = $(AFT_ROOT)/build/aft_slice
 TOP_WORK   = $(AFT_ROOT)/build/aft_top
-CI_WORK    = $(AFT_ROOT)/build/ci/aft_slice
 SLICE_RESULTS = $(SLICE_WORK)/results/asap7/aft_slice/base
+TOP_RESULTS   = $(TOP_WORK)/results/asap7/aft_top/base
 
 .PHONY: kit slice-synth slice-floorplan slice-place slice-cts slice-abstract slice-report \
-        top-synth top-floorplan top-place top-cts top-report ci-flow
+        top-synth top-floorplan top-place top-cts top-report ci-flow top-synth-ci
 
 # Technology set-up
 kit: $(KIT_DIR)/config.mk
@@ -36,8 +36,9 @@ $(KIT_DIR)/config.mk: $(AFT_ROOT)/scripts/kit/make_kit.py
 slice-synth slice-floorplan slice-place slice-cts: slice-%: kit
 	$(call orfs,aft_slice,$(SLICE_CPUS),$(SLICE_WORK)) $*
 
-# Views of the placed slice for the top, one corner a session
-slice-abstract: slice-place
+# Views of the placed slice for the top, one corner a session. This and the
+# report targets read what the stage targets left, and rebuild nothing.
+slice-abstract: kit
 	for corner in slow fast; do \
 		$(call orfs,aft_slice,$(SLICE_CPUS),$(SLICE_WORK)) run CORNERS=$$corner \
 			ABSTRACT_SOURCE=3_place RUN_SCRIPT=$(AFT_ROOT)/flow/scripts/write_abstract.tcl \
@@ -55,28 +56,41 @@ $(call orfs,$(1),$(2),$(3)) run REPORT_STAGE=3_5_place_dp PLACE_IMAGE=$(AFT_ROOT
 python3 $(AFT_ROOT)/flow/scripts/place_summary.py $(1) $(3) $(AFT_ROOT)/runs/$(1)_place.txt
 endef
 
-slice-report: slice-place
+$(SLICE_RESULTS)/aft_slice.lef:
+	$(MAKE) -f $(firstword $(MAKEFILE_LIST)) slice-place slice-abstract
+
+slice-report: kit
 	$(call place_report,aft_slice,$(SLICE_CPUS),$(SLICE_WORK))
 
 # Top
 top-synth: kit
 	$(call orfs,aft_top,$(TOP_CPUS),$(TOP_WORK)) synth
 
-top-floorplan top-place top-cts: top-%: kit slice-abstract
+top-floorplan top-place top-cts: top-%: kit $(SLICE_RESULTS)/aft_slice.lef
 	$(call orfs,aft_top,$(TOP_CPUS),$(TOP_WORK)) $*
 
-top-report: top-place
+top-report: kit
 	$(call place_report,aft_top,$(TOP_CPUS),$(TOP_WORK))
 
 # CI: the slice through global placement on eight threads, then the checks.
-# The floorplan's timing repair and timing-driven placement are left out
-# here: the checks judge constraints, macros and supplies, not slack.
+# The floorplan's timing repair and the timing and routability passes of
+# global placement are left out here: the checks judge constraints, macros
+# and supplies, not slack or congestion.
+# CI builds in the slice's own folder, where its checks look. In a folder that
+# already holds a full run, the stages that are up to date are not rebuilt.
+CI_CPUS    ?= 0-7
+CI_THREADS ?= 8
+CI_WORK    ?= $(SLICE_WORK)
 ci-flow: kit
-	rm -rf $(CI_WORK)
-	$(call orfs,aft_slice,0-7,$(CI_WORK)) NUM_CORES=8 REMOVE_ABC_BUFFERS=1 GPL_TIMING_DRIVEN=0 \
-		SKIP_REPORT_METRICS=1 $(CI_WORK)/results/asap7/aft_slice/base/3_3_place_gp.odb
-	$(call orfs,aft_slice,0-7,$(CI_WORK)) NUM_CORES=8 run CHECK_STAGE=3_3_place_gp \
+	$(call orfs,aft_slice,$(CI_CPUS),$(CI_WORK)) NUM_CORES=$(CI_THREADS) REMOVE_ABC_BUFFERS=1 \
+		GPL_TIMING_DRIVEN=0 GPL_ROUTABILITY_DRIVEN=0 $(CI_WORK)/results/asap7/aft_slice/base/3_3_place_gp.odb
+	$(call orfs,aft_slice,$(CI_CPUS),$(CI_WORK)) NUM_CORES=$(CI_THREADS) run CHECK_STAGE=3_3_place_gp \
 		RUN_SCRIPT=$(AFT_ROOT)/flow/scripts/check_flow.tcl RUN_LOG_NAME_STEM=ci_checks
 	python3 $(AFT_ROOT)/flow/scripts/check_flow.py \
 		$(CI_WORK)/logs/asap7/aft_slice/base/ci_checks.log \
 		$(CI_WORK)/reports/asap7/aft_slice/base/ci_check_setup.rpt
+
+# The top's netlist for early sign-off in CI: synthesis alone needs no slice view.
+top-synth-ci: kit
+	$(call orfs,aft_top,$(CI_CPUS),$(TOP_WORK)) $(TOP_RESULTS)/1_2_yosys.v
+	cp $(TOP_RESULTS)/1_2_yosys.v $(TOP_RESULTS)/1_synth.v

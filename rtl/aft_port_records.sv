@@ -36,7 +36,7 @@ module aft_port_records #(
   localparam int ROOM_THRESHOLD = 16;
 
   logic [PORT_RECORDS-1:0][10:0] base;
-  logic [PORT_RECORDS-1:0][11:0] size;
+  logic [PORT_RECORDS-1:0][10:0] last;
   logic [PORT_RECORDS-1:0][10:0] head;
   logic [PORT_RECORDS-1:0][10:0] tail;
   logic [PORT_RECORDS-1:0][11:0] occupancy;
@@ -50,25 +50,25 @@ module aft_port_records #(
   logic [PORT_RECORDS-1:0] config_decode;
   logic [10:0]             append0_stored_tail;
   logic [10:0]             append0_base;
-  logic [10:0]             append0_size;
+  logic [10:0]             append0_last;
   logic [10:0]             append1_stored_tail;
   logic [10:0]             pop_stored_head;
   logic [10:0]             append1_base;
-  logic [10:0]             append1_size;
+  logic [10:0]             append1_last;
   logic [10:0]             pop_base;
-  logic [10:0]             pop_size;
+  logic [10:0]             pop_last;
   logic [11:0]             pop_occupancy;
 
   always_comb begin
     append0_stored_tail = '0;
     append0_base = '0;
-    append0_size = '0;
+    append0_last = '0;
     append1_stored_tail = '0;
     append1_base = '0;
-    append1_size = '0;
+    append1_last = '0;
     pop_stored_head = '0;
     pop_base = '0;
-    pop_size = '0;
+    pop_last = '0;
     pop_occupancy = '0;
     for (int r = 0; r < PORT_RECORDS; r++) begin
       append0_decode[r] = append0_record == RECORD_BITS'(r);
@@ -77,13 +77,13 @@ module aft_port_records #(
       config_decode[r] = config_record == RECORD_BITS'(r);
       append0_stored_tail = append0_stored_tail | (tail[r] & {11{append0_decode[r]}});
       append0_base = append0_base | (base[r] & {11{append0_decode[r]}});
-      append0_size = append0_size | (size[r][10:0] & {11{append0_decode[r]}});
+      append0_last = append0_last | (last[r] & {11{append0_decode[r]}});
       append1_stored_tail = append1_stored_tail | (tail[r] & {11{append1_decode[r]}});
       append1_base = append1_base | (base[r] & {11{append1_decode[r]}});
-      append1_size = append1_size | (size[r][10:0] & {11{append1_decode[r]}});
+      append1_last = append1_last | (last[r] & {11{append1_decode[r]}});
       pop_stored_head = pop_stored_head | (head[r] & {11{pop_decode[r]}});
       pop_base = pop_base | (base[r] & {11{pop_decode[r]}});
-      pop_size = pop_size | (size[r][10:0] & {11{pop_decode[r]}});
+      pop_last = pop_last | (last[r] & {11{pop_decode[r]}});
       pop_occupancy = pop_occupancy | (occupancy[r] & {12{pop_decode[r]}});
     end
   end
@@ -126,13 +126,19 @@ module aft_port_records #(
     end
   end
 
+  // Ring ends
+  // Each record keeps its last entry, base + size - 1 modulo 2,048, from its
+  // configuration write, so no adder sits between the selects and the pointer
+  // updates.
+  logic [10:0] config_last;
+
+  assign config_last = config_base + config_size[10:0] - 11'd1;
+
   // Tail assignment
   // Entry addresses wrap at 2,048, and the last entry of a ring is
   // base + size - 1 taken modulo 2,048.
   logic        same_record;
-  logic [10:0] append0_last;
-  logic [10:0] append0_before_last;
-  logic [10:0] append1_last;
+  logic [10:0] append0_plus_one;
   logic [10:0] append0_next;
   logic [10:0] append0_after_next;
   logic [10:0] append1_next;
@@ -141,9 +147,7 @@ module aft_port_records #(
 
   assign same_record = append0_valid && append1_valid && append0_record == append1_record;
 
-  assign append0_last = append0_base + append0_size - 11'd1;
-  assign append0_before_last = append0_base + append0_size - 11'd2;
-  assign append1_last = append1_base + append1_size - 11'd1;
+  assign append0_plus_one = append0_tail + 11'd1;
 
   assign append0_next = append0_tail == append0_last ? append0_base : append0_tail + 11'd1;
   assign append1_next = append1_tail == append1_last ? append1_base : append1_tail + 11'd1;
@@ -151,7 +155,7 @@ module aft_port_records #(
   always_comb begin
     if (append0_tail == append0_last) begin
       append0_after_next = append0_base == append0_last ? append0_base : append0_base + 11'd1;
-    end else if (append0_tail == append0_before_last) begin
+    end else if (append0_plus_one == append0_last) begin
       append0_after_next = append0_base;
     end else begin
       append0_after_next = append0_tail + 11'd2;
@@ -165,12 +169,10 @@ module aft_port_records #(
 
   // Head pop
   logic        pop_take;
-  logic [10:0] pop_last;
   logic [10:0] pop_new_head;
 
   assign pop_empty = pop_occupancy == '0;
   assign pop_take = pop_valid && !pop_empty;
-  assign pop_last = pop_base + pop_size - 11'd1;
   assign pop_new_head = pop_entry == pop_last ? pop_base : pop_entry + 11'd1;
 
   // Staged pointers
@@ -199,6 +201,13 @@ module aft_port_records #(
   // Each field group has its own clock gate, so a register loads only when
   // its group changes and needs no hold path.
   for (genvar r = 0; r < PORT_RECORDS; r++) begin : gen_record
+    logic [10:0] record_base;
+    logic [11:0] record_size;
+    logic [10:0] record_last;
+    logic [10:0] record_head;
+    logic [10:0] record_tail;
+    logic [11:0] record_occupancy;
+    logic        record_room;
     logic config_hit;
     logic append0_hit;
     logic append1_hit;
@@ -210,7 +219,9 @@ module aft_port_records #(
     assign config_hit = config_valid && config_decode[r];
     assign append0_hit = append0_valid && append0_decode[r];
     assign append1_hit = append1_valid && append1_decode[r];
-    assign pop_hit = pop_take && pop_decode[r];
+    // The record's own occupancy gives the empty test, so the 64-way select
+    // behind pop_empty stays out of the occupancy update.
+    assign pop_hit = pop_valid && pop_decode[r] && record_occupancy != '0;
     assign stage0_hit = stage0_valid && stage0_record == RECORD_BITS'(r);
     assign stage1_hit = stage1_valid && stage1_record == RECORD_BITS'(r);
     assign stage_pop_hit = stage_pop_valid && stage_pop_record == RECORD_BITS'(r);
@@ -248,12 +259,6 @@ module aft_port_records #(
       .gated_clk   (occupancy_clk)
     );
 
-    logic [10:0] record_base;
-    logic [11:0] record_size;
-    logic [10:0] record_head;
-    logic [10:0] record_tail;
-    logic [11:0] record_occupancy;
-    logic        record_room;
 
     // A configuration write wins over list traffic, which the port must not
     // have at that time.
@@ -261,9 +266,11 @@ module aft_port_records #(
       if (!rst_n) begin
         record_base <= '0;
         record_size <= '0;
+        record_last <= '0;
       end else begin
         record_base <= config_base;
         record_size <= config_size;
+        record_last <= config_last;
       end
     end
 
@@ -307,7 +314,7 @@ module aft_port_records #(
     end
 
     assign base[r] = record_base;
-    assign size[r] = record_size;
+    assign last[r] = record_last;
     assign head[r] = record_head;
     assign tail[r] = record_tail;
     assign occupancy[r] = record_occupancy;

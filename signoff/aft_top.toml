@@ -31,11 +31,10 @@ model = ["macros/fakeram7_256x32.sv"]
 name = "fakeregfile_128x64"
 model = ["macros/fakeregfile_128x64.sv"]
 
+# The slice has no routed views yet, so the top is judged with its RTL ports
+# alone. Its LEF, GDS and Liberty for each corner join here once it is routed.
 [[macro]]
 name = "aft_slice"
-lef = "build/aft_slice/views/aft_slice.lef"
-gds = "build/aft_slice/results/asap7/aft_slice/base/6_final.gds"
-lib = { slow = "build/aft_slice/views/aft_slice_slow.lib", typical = "build/aft_slice/views/aft_slice_typical.lib", fast = "build/aft_slice/views/aft_slice_fast.lib" }
 
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }

@@ -44,6 +44,7 @@ export LAYER_PARASITICS_FILE = $(AFT_FLOW)/scripts/set_rc.tcl
 export SYNTH_SCRIPT            = $(AFT_FLOW)/scripts/synth.tcl
 export SYNTH_HIERARCHICAL      = 1
 export SYNTH_MINIMUM_KEEP_SIZE = 1000
+# Kept whole and off the scan chains
 export SYNTH_KEEP_MODULES      = aft_sync aft_reset_sync
 # The stock adder map and delay script miss 800 MHz on this kit; the area
 # script maps for delay and gives the faster netlist.
@@ -56,7 +57,9 @@ export ABC_AREA       = 1
 # First synthesis: 6,903 um2 of cells with 5,853 flops, and SDFH adds
 # 0.073 um2 a flop, so 7,330 um2 of scan cells; with 2,247 um2 of regfiles
 # the slice needs 19,770 um2. 111.0 x 178.2 um also keeps the top a 2:1
-# rectangle with a 58 um strip above the slices.
+# rectangle with a 58 um strip above the slices. The latest RTL gives
+# 8,116 um2 of scan cells with 7,053 flops, which asks for 21,450 um2
+# (115 x 186.5 um); the outline is fixed at RTL freeze.
 export SLICE_WIDTH  = 111.024
 export SLICE_HEIGHT = 178.2
 export DIE_AREA  = 0 0 $(SLICE_WIDTH) $(SLICE_HEIGHT)
@@ -72,12 +75,15 @@ export SLOT_BANK_PATTERN    = *u_slot_bank*
 export HISTORY_BANK_PATTERN = *u_hist_bank*
 export MACRO_PLACE_HALO    = 1.5 1.5
 export PDN_TCL             = $(AFT_FLOW)/aft_slice/pdn.tcl
-export POST_FLOORPLAN_TCL  = $(AFT_FLOW)/scripts/scan_swap.tcl
+export POST_FLOORPLAN_TCL  = $(AFT_FLOW)/scripts/scan_enable.tcl
 export MAX_ROUTING_LAYER   = M6
 
 # Placement
 export PLACE_DENSITY       = 0.62
 export POST_GLOBAL_PLACE_TCL = $(AFT_FLOW)/scripts/scan_stitch.tcl
+# The flow joins new cells to the supplies only at the end: repair buffers are
+# joined right after they are added.
+export POST_RESIZE_TCL       = $(AFT_FLOW)/scripts/supply_connect.tcl
 export SCAN_CHAINS = core_clk:scan_in[0]:scan_out[0] core_clk:scan_in[1]:scan_out[1] \
                      core_clk:scan_in[2]:scan_out[2] core_clk:scan_in[3]:scan_out[3]
 

@@ -49,6 +49,7 @@ export LAYER_PARASITICS_FILE = $(AFT_FLOW)/scripts/set_rc.tcl
 export SYNTH_SCRIPT            = $(AFT_FLOW)/scripts/synth.tcl
 export SYNTH_HIERARCHICAL      = 1
 export SYNTH_MINIMUM_KEEP_SIZE = 1000
+# Kept whole and off the scan chains
 export SYNTH_KEEP_MODULES      = aft_sync aft_reset_sync
 export ADDER_MAP_FILE =
 export SYNTH_ARGS     = -noabc
@@ -68,12 +69,15 @@ export PIN_EDGE_MARGIN     = 4.0
 export MACRO_PLACEMENT_TCL = $(AFT_FLOW)/aft_top/macros.tcl
 export MACRO_PLACE_HALO    = 1.5 1.5
 export PDN_TCL             = $(AFT_FLOW)/aft_top/pdn.tcl
-export POST_FLOORPLAN_TCL  = $(AFT_FLOW)/scripts/scan_swap.tcl
+export POST_FLOORPLAN_TCL  = $(AFT_FLOW)/scripts/scan_enable.tcl
 export MAX_ROUTING_LAYER   = M7
 
 # Placement
 export PLACE_DENSITY         = 0.60
 export POST_GLOBAL_PLACE_TCL = $(AFT_FLOW)/scripts/scan_stitch.tcl
+# The flow joins new cells to the supplies only at the end: repair buffers are
+# joined right after they are added.
+export POST_RESIZE_TCL       = $(AFT_FLOW)/scripts/supply_connect.tcl
 # Chains 0 to 15 run through the slices and are joined in the RTL.
 export SCAN_CHAINS = core_clk:scan_in[16]:scan_out[16] core_clk:scan_in[17]:scan_out[17] \
                      core_clk:scan_in[18]:scan_out[18] mesh_clk:scan_in[19]:scan_out[19]

@@ -27,9 +27,10 @@ set core [$block getCoreArea]
 set core_area [expr { [$core dx] * [$core dy] / double($dbu) / $dbu }]
 
 puts "REPORT stage $::env(REPORT_STAGE)"
-puts [format "REPORT wns_ps %.1f" [sta::worst_slack_cmd max]]
-puts [format "REPORT tns_ps %.1f" [sta::total_negative_slack_cmd max]]
-puts [format "REPORT hold_wns_ps %.1f" [sta::worst_slack_cmd min]]
+# STA returns seconds
+puts [format "REPORT wns_ps %.1f" [expr { 1e12 * [sta::worst_slack_cmd max] }]]
+puts [format "REPORT tns_ps %.1f" [expr { 1e12 * [sta::total_negative_slack_cmd max] }]]
+puts [format "REPORT hold_wns_ps %.1f" [expr { 1e12 * [sta::worst_slack_cmd min] }]]
 puts [format "REPORT core_area_um2 %.1f" $core_area]
 puts [format "REPORT cell_area_um2 %.1f" $cell_area]
 puts [format "REPORT macro_area_um2 %.1f" $macro_area]

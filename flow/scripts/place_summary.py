@@ -40,10 +40,13 @@ def main():
     for key in FIGURES:
         out.append(f"{key:<18}" + "".join(f"{figures[s][key]:>16}" for s in STAGES))
 
-    out += ["", "Congestion estimate (RUDY) in global placement:"]
-    for line in read(logs / "3_3_place_gp.log"):
-        if re.search(r"GPL-00(4[1-7])|FLW-09(23|35)", line):
-            out.append("  " + line.strip())
+    out += ["", "Congestion estimate (RUDY), last routability pass of global placement:"]
+    placement = read(logs / "3_3_place_gp.log")
+    rudy = [line.strip() for line in placement if re.search(r"GPL-004[1-7]", line)]
+    out += ["  " + line for line in rudy[-7:]]
+    out += ["", "Scan:"]
+    for log in ("2_1_floorplan.log", "3_3_place_gp.log"):
+        out += ["  " + line.strip() for line in read(logs / log) if re.search(r"FLW-09(23|35)", line)]
 
     out += ["", "Worst endpoints after detailed placement:"]
     lines = read(logs / "report_3_5_place_dp.log")

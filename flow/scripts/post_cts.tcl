@@ -73,6 +73,7 @@ foreach sdc $::env(AFT_SDC_FILES) {
 estimate_parasitics -placement
 repair_timing_helper
 detailed_placement
+global_connect
 check_placement -verbose
 estimate_parasitics -placement
 report_worst_slack -max

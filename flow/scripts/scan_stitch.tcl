@@ -8,7 +8,6 @@
 # with an odd number of inverting links makes each chain as a whole pass its
 # data unchanged; inside a chain the stored values alternate in polarity, as
 # scan_chains.txt records.
-# SCAN_PASS lists FROM:TO links for chains that pass through a hardened block.
 
 set block [ord::get_db_block]
 set db [ord::get_db]
@@ -60,40 +59,6 @@ proc chain_tail { net } {
     set net [[$inst findITerm A] getNet]
   }
   return NULL
-}
-
-proc end_link { block from to } {
-  if { [string first / $from] >= 0 } {
-    set source_net [[$block findITerm $from] getNet]
-  } else {
-    set source_net [port_net $block $from]
-  }
-  if { [string first / $to] >= 0 } {
-    set pin [$block findITerm $to]
-    if { $pin == "NULL" } {
-      utl::error FLW 932 "No pin $to for a scan chain."
-    }
-    if { [$pin getNet] != $source_net } {
-      $pin disconnect
-      $pin connect $source_net
-    }
-  } else {
-    set port [$block findBTerm $to]
-    if { [$port getNet] != $source_net } {
-      clear_driver [$port getNet]
-      set old_net [$port getNet]
-      $port connect $source_net
-      if { [llength [$old_net getITerms]] == 0 && [llength [$old_net getBTerms]] == 0 } {
-        odb::dbNet_destroy $old_net
-      }
-    }
-  }
-}
-
-# Chains through hardened blocks
-foreach link [env_var_or_empty SCAN_PASS] {
-  lassign [split $link :] from to
-  end_link $block $from $to
 }
 
 # Scan flops by clock
@@ -231,3 +196,6 @@ foreach clock [dict keys $chains_of] {
   }
 }
 close $report
+
+# Supplies of the cells that placement and this stitch added
+global_connect

@@ -3,11 +3,12 @@ read_checkpoint $::env(RESULTS_DIR)/1_1_yosys_canonicalize.rtlil
 hierarchy -check -top $::env(DESIGN_NAME)
 
 # Kept modules
-# The synchronizers stay whole, so the scan scripts find their flops by instance.
+# The synchronizers stay whole and are marked, so that their flops stay off the chains.
 set design_modules [tee -q -s result.string select -list-mod *]
 foreach module [env_var_or_empty SYNTH_KEEP_MODULES] {
   foreach name [lsearch -all -inline -glob $design_modules "*$module*"] {
     setattr -mod -set keep_hierarchy 1 $name
+    setattr -mod -set aft_synchronizer 1 $name
   }
 }
 
@@ -15,9 +16,9 @@ foreach module [env_var_or_empty SYNTH_KEEP_MODULES] {
 synth -run :fine
 if { $::env(SYNTH_HIERARCHICAL) } {
   convert_liberty_areas
-  # Hardened blocks have no area here and are kept whole anyway.
+  # Hardened blocks have no Liberty area here; they count as one gate.
   foreach module [env_var_or_empty SYNTH_BLACKBOXES] {
-    setattr -mod -set keep_hierarchy 1 $module
+    rtlil::set_attr -mod -uint $module gate_cost_equivalent 1
   }
   keep_hierarchy -min_cost $::env(SYNTH_MINIMUM_KEEP_SIZE)
 }
@@ -44,10 +45,36 @@ setundef -zero
 log_cmd abc {*}$abc_args
 splitnets
 opt_clean -purge
+
+# Scan flops
+# Every flop outside the synchronizers becomes the SDFH of its drive and Vt
+# (scan_replace fails on this kit). The type is set here and not in the
+# database, because a flop rebuilt there loses the constraints that name its
+# pins. SE is joined to scan_en at the floorplan, SI by the stitch.
+foreach vt {L R} {
+  foreach drive {1 2 3} {
+    set plain DFFHQNx${drive}_ASAP7_75t_$vt
+    chtype -map $plain SDFHx${drive}_ASAP7_75t_$vt t:$plain A:aft_synchronizer %d
+  }
+}
 hilomap -singleton \
   -hicell {*}$::env(TIEHI_CELL_AND_PORT) \
   -locell {*}$::env(TIELO_CELL_AND_PORT)
 insbuf -buf {*}$::env(MIN_BUF_CELL_AND_PORTS)
+
+# Hardened blocks are instantiated without parameters: their views have
+# none, and the flow's netlist reader takes none on a cell.
+foreach module [env_var_or_empty SYNTH_BLACKBOXES] {
+  set names {}
+  foreach line [split [tee -q -s result.string dump t:$module] "\n"] {
+    if { [regexp {^\s*parameter\s+\\(\S+)} $line -> name] } {
+      lappend names -unset $name
+    }
+  }
+  if { [llength $names] > 0 } {
+    setparam {*}[lsort -unique -stride 2 -index 1 $names] t:$module
+  }
+}
 
 # Reports and netlist
 tee -o $::env(REPORTS_DIR)/synth_check.txt check

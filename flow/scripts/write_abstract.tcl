@@ -4,7 +4,7 @@
 # The constraints are read with AFT_TIMING_VIEW set, which leaves out the
 # driving cell: write_timing_model would count it into every arc.
 source $::env(SCRIPTS_DIR)/util.tcl
-set corner $::env(CORNERS)
+set view_corner $::env(CORNERS)
 set stage $::env(ABSTRACT_SOURCE)
 source_env_var_if_exists PLATFORM_TCL
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
@@ -21,7 +21,7 @@ foreach sdc $::env(AFT_SDC_FILES) {
 estimate_parasitics -placement
 set_clock_latency -source 0 [all_clocks]
 
-write_timing_model -scene $corner $::env(RESULTS_DIR)/$::env(DESIGN_NAME)_$corner.lib
-if { $corner == "slow" } {
+write_timing_model -scene $view_corner $::env(RESULTS_DIR)/$::env(DESIGN_NAME)_$view_corner.lib
+if { $view_corner == "slow" } {
   write_abstract_lef -bloat_occupied_layers $::env(RESULTS_DIR)/$::env(DESIGN_NAME).lef
 }

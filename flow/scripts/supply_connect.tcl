@@ -1,0 +1,2 @@
+# Supplies of the cells added in this step
+global_connect
