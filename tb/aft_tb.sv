@@ -116,6 +116,8 @@ module aft_tb;
   longint window_accepted;
   int     sent_completions[$];
   int     initial_credits_left;
+  bit     ready_watch;
+  int     ready_drops[2];
 
   // Mesh side state
 
@@ -185,6 +187,12 @@ module aft_tb;
                          cycle - release_cycle, req_ready, rsp_valid, cred_valid));
       end
     end
+
+    // ready low where a case forbids it
+    if (ready_watch)
+      for (int lane = 0; lane < 2; lane++)
+        if (req_valid[lane] && !req_ready[lane])
+          ready_drops[lane]++;
 
     // transfers
     for (int lane = 0; lane < 2; lane++) begin
@@ -1131,6 +1139,9 @@ module aft_tb;
     flits_sent = 0;
     completion_mode = 0;
     offer_in_reset = 1'b0;
+    ready_watch = 1'b0;
+    ready_drops[0] = 0;
+    ready_drops[1] = 0;
     offer_port = 0;
     completion_field = 1'b0;
     mesh_cycle = 0;
@@ -1249,6 +1260,47 @@ module aft_tb;
     p2 = ports_of_slice[2][1];
     p3 = ports_of_slice[3][2];
     q0 = std_queue[0];
+
+    // No reset, full skid buffer or configuration write: ready must stay high.
+    begin_case("both lanes on other slices every cycle: ready stays high");
+    for (int i = 0; i < 40; i++) begin
+      push(0, std_request(free_slot(i % 2), random_port()));
+      push(1, std_request(free_slot(2 + i % 2), random_port()));
+    end
+    ready_drops[0] = 0;
+    ready_drops[1] = 0;
+    ready_watch = 1'b1;
+    wait_requests();
+    ready_watch = 1'b0;
+    expect_true(ready_drops[0] == 0 && ready_drops[1] == 0,
+                $sformatf("ready low for %0d cycles on lane 0 and %0d on lane 1 with no contention",
+                          ready_drops[0], ready_drops[1]));
+    drain();
+
+    // The lane 1 grant is the younger append of its cycle. Batches of eight
+    // keep the ring of 24 within its room and carry its tail across the wrap.
+    begin_case("two ports of one slice in one cycle, the younger wrapping its ring");
+    for (int s = 0; s < 4; s++) begin
+      int older;
+      int younger;
+      older = ports_of_slice[s][0];
+      younger = ports_of_slice[s][1];
+      port_config(younger, 2048 / 8, 24);
+      config_sync();
+      for (int batch = 0; batch < 4; batch++) begin
+        for (int i = 0; i < 8; i++) begin
+          push(0, std_request(free_slot((s + 1) % 4), older));
+          push(1, std_request(free_slot((s + 2) % 4), younger), 3'b001, younger, 1);
+        end
+        wait_requests();
+        repeat (8)
+          complete_pair(older, younger);
+        wait_reports();
+      end
+      wait_quiet();
+      port_config(younger, 2048 / 8, 64);
+      config_sync();
+    end
 
     begin_case("same slot, both lanes in one cycle");
     slot = free_slot(2, 1);
@@ -1487,6 +1539,44 @@ module aft_tb;
     request_mode = 0;
     wait_requests();
     drain();
+
+    // Queue q takes slots 16q to 16q+3, so every queue's count is checked.
+    begin_case("every queue: two reservations in one cycle, then at the limit");
+    completion_mode = 0;
+    for (int q = 0; q < 256; q++)
+      queue_config(q, 16 * q, 3, 2);
+    config_sync();
+    for (int batch = 0; batch < 4; batch++) begin
+      for (int i = 0; i < 64; i++) begin
+        int q;
+        q = batch * 64 + i;
+        req(0, q, 16 * q, ports_of_slice[2][i % 8]);
+        req(1, q, 16 * q + 1, ports_of_slice[3][i % 8]);
+      end
+      wait_requests();
+      for (int i = 0; i < 64; i++) begin
+        int q;
+        q = batch * 64 + i;
+        req(i % 2, q, 16 * q + 2 + i % 2, ports_of_slice[i % 2][i % 8], 3'b010);
+      end
+      wait_requests();
+      drain();
+    end
+
+    // Slots 256k+8 lie outside every queue's range above.
+    begin_case("mask over hash bits 8 to 11, both lanes");
+    queue_config(7, 8, 12'hf00, 255);
+    config_sync();
+    for (int k = 0; k < 16; k++) begin
+      bit [41:0] data;
+      data = request_data(7, 8 + 256 * k, p1);
+      push(k % 2, data, 3'b001, p1, 1);
+      wait_requests();
+      data[41:34] = p2;
+      push(1 - k % 2, data, 3'b000, p1, 2);
+      wait_requests();
+    end
+    drain();
   endtask
 
   // History room
@@ -1551,6 +1641,31 @@ module aft_tb;
     push(1, std_request(free_slot(2), p), 3'b001, p, 1);
     wait_requests();
     drain();
+
+    // One leaked reservation would refuse the grant that follows at the limit.
+    begin_case("room refusals release their reservation on every slice");
+    queue_config(std_queue[3], 3 * 256, 255, 1);
+    port_config(p, 3 * 256, 15);
+    config_sync();
+    for (int s = 0; s < 4; s++) begin
+      int slot;
+      for (int i = 0; i < 3; i++) begin
+        do
+          slot = 3 * 256 + 4 * $urandom_range(63) + s;
+        while (model.slot_count[slot] != 0);
+        push(i % 2, std_request(slot, p), 3'b011, p, 0);
+        wait_requests();
+      end
+      do
+        slot = 3 * 256 + 4 * $urandom_range(63) + s;
+      while (model.slot_count[slot] != 0);
+      push(s % 2, std_request(slot, ports_of_slice[s][2]), 3'b001, ports_of_slice[s][2], 1);
+      wait_requests();
+      drain();
+    end
+    queue_config(std_queue[3], 3 * 256, 255, 255);
+    port_config(p, 3 * 256, 16);
+    config_sync();
 
     begin_case("DR-8: stale owner and candidate of different room");
     pr = ports_of_slice[0][4];
@@ -1691,6 +1806,38 @@ module aft_tb;
     port_config(p2, 256, 64);
     config_sync();
 
+    // As above, with the shared entry in each bank of each slice. Pairs of
+    // ports share rings at 1000 + 41 * bank, and every first append finds its
+    // slice's write buffer empty.
+    begin_case("zero-count decrement through a shared entry in every bank");
+    for (int s = 0; s < 4; s++)
+      for (int bank = 0; bank < 4; bank++) begin
+        port_config(ports_of_slice[s][2 * bank], 1000 + 41 * bank, 32);
+        port_config(ports_of_slice[s][2 * bank + 1], 1000 + 41 * bank, 32);
+      end
+    config_sync();
+    wait_quiet();
+    for (int half = 0; half < 2; half++) begin
+      for (int bank = 0; bank < 4; bank++) begin
+        for (int s = 0; s < 4; s++) begin
+          p = ports_of_slice[s][2 * bank + half];
+          push(s / 2, std_request(free_slot((s + 1 + half) % 4), p), 3'b001, p, 1);
+        end
+        wait_requests();
+      end
+      cycles(20);
+    end
+    for (int half = 0; half < 2; half++) begin
+      for (int s = 0; s < 4; s++)
+        for (int bank = 0; bank < 4; bank++)
+          complete(ports_of_slice[s][2 * bank + half]);
+      wait_quiet();
+    end
+    for (int s = 0; s < 4; s++)
+      for (int r = 0; r < 8; r++)
+        port_config(ports_of_slice[s][r], r * 256, 64);
+    config_sync();
+
     begin_case("reserved and empty flits");
     reserved_flit();
     send_flit(completion_flit(0, 1'b0, 0, 1'b0));
@@ -1744,6 +1891,26 @@ module aft_tb;
     wait_requests();
     wait_quiet();
     drain();
+
+    // Each flit gives the slice a decrement and an empty-list report, two
+    // reports a cycle against one sent, so its report queue backs up.
+    begin_case("decrement and empty-list reports of one slice in every cycle");
+    for (int s = 0; s < 4; s++) begin
+      int holder[$];
+      int empty_port;
+      empty_port = 4 * ((seed % 8 == 7) ? 61 : 63) + s;
+      holder.delete();
+      for (int i = 0; i < 32; i++) begin
+        holder.push_back(ports_of_slice[(s + 1 + i % 3) % 4][i % 8]);
+        push(i % 2, std_request(free_slot(s), holder[i]));
+      end
+      wait_requests();
+      wait_quiet();
+      foreach (holder[i])
+        complete_pair(holder[i], empty_port, 1'b1);
+      wait_quiet();
+      drain();
+    end
   endtask
 
   // Resets
