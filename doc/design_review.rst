@@ -1,7 +1,7 @@
 Design review
 =============
 
-Each row is a fault shown by working a concrete case through the plan, with its fix and the test that covers it. DR-1 to DR-11 come from the review of the plan, DR-12 to DR-14 from its second review, and DR-15 and DR-16 from later changes to the architecture.
+Each row is a fault shown by working a concrete case through the plan, with its fix and the test that covers it. DR-1 to DR-11 come from the review of the plan, DR-12 to DR-14 from its second review, DR-15 and DR-16 from later changes to the architecture, and DR-17 and DR-18 from the RTL as built.
 
 .. list-table::
    :header-rows: 1
@@ -25,7 +25,7 @@ Each row is a fault shown by working a concrete case through the plan, with its 
    * - DR-3
      - The response loads at E7 and is sampled at E8, so the nominal latency is 8 and not 7. Repeater stages on both long trips plus a stage for the room check give 10 or 11 against 9.
      - medium
-     - Latency counted from the accepting edge to the sampling edge (8). One spare stage at most, kept for the room check. The long trips fit one cycle, 150 to 250 ps of buffered wire against about 750 ps.
+     - Latency counted from the accepting edge to the sampling edge (8). The configuration macro is read at the accepting edge, which pays for the slice's output registers, and no stage is spare. The long trips fit one cycle, about 200 to 330 ps of buffered wire against about 750 ps.
      - ``decision_latency_max_cycles`` from test=workload case "workload drain". Flat timing of both trips on the placed top.
    * - DR-4
      - Stages added on ``u_slice3``'s paths only. Request A to slice 3 and request B to slice 0 two cycles later on the same lane reach the response register in the same cycle, and one response is lost. Grants also reach a port's slice out of response order.
@@ -50,7 +50,7 @@ Each row is a fault shown by working a concrete case through the plan, with its 
    * - DR-8
      - Slot A has count 0 and its owner field still names the last owner P. A request with candidate Q is checked against P's room. If Q is short of room, a burst of new pins overruns Q's ring.
      - high
-     - The candidate's room bit when the slot is unpinned after forwarding and merging, the owner's when it is pinned. The candidate's bit is selected early.
+     - The candidate's room bit when the slot is unpinned after forwarding and merging, the owner's when it is pinned. Both come from one ``room_in`` sample, and the candidate's bit is selected in parallel with the bank read.
      - test=room case DR-8 (a stale owner with room and a candidate without, and the reverse).
    * - DR-9
      - Queue A (base 0, mask 0x0FF) and queue B (base 128, mask 0x0FF) overlap. A flow of B lands on slot 130, pinned by a flow of A. The count goes to 2, both completions credit queue A, and B's limit is checked against A's events.
@@ -60,7 +60,7 @@ Each row is a fault shown by working a concrete case through the plan, with its 
    * - DR-10
      - An 84 x 127 um slice holds 5,761 um2 at 54%, which leaves 3,514 um2 after the macros (2,247 um2). About 4,000 flops swapped to SDFH and the growth in routing put the routed slice near 60 to 65%.
      - medium
-     - The outline is sized from the scan netlist's cell area plus 15%, about 90 x 136 um a slice and 400 x 200 um for the top, and fixed at RTL freeze from the measured figures.
+     - The outline is sized from the scan netlist's cell area plus 15%, which gave 111.024 x 178.2 um a slice and 483.03 x 241.65 um for the top at the first synthesis, and is fixed at RTL freeze from the measured figures.
      - The floorplan check in CI (utilization at placement). The routed figure in the run records.
    * - DR-11
      - Only the Gray pointers had a bound, so the path from the FIFO storage to the core read register would be timed at the closest edge pair or need a blanket exception. Report queues that stopped pops only when full overflowed from reports still in flight.
@@ -75,7 +75,7 @@ Each row is a fault shown by working a concrete case through the plan, with its 
    * - DR-13
      - Many slots in slice 0, bank 0 are pinned to ports in slices 1 and 2, and each completion flit completes one event of each. Two popped slots a cycle go to one bank queue, which issues one a cycle at most and fewer when requests use the bank. The queue overflows and reports are lost.
      - high
-     - ``cpl_stop`` is raised while each bank queue can still take every popped slot in flight to it (two a cycle from the issue of a completion to its arrival, 18 in the plan).
+     - ``cpl_stop`` is raised while each bank queue can still take every popped slot in flight to it (two a cycle over the ten edges from the last sample to the last completion that can still arrive, 20).
      - test=completions case DR-13 (that traffic, asserting that every completion gives its credit report).
    * - DR-14
      - Queue 7 has limit 2. Flows A and B hold one event each on slots 0 and 1, and flow C hashes to empty slot 2. A count kept per slot or per slice grants C.
@@ -92,3 +92,13 @@ Each row is a fault shown by working a concrete case through the plan, with its 
      - medium
      - The merge sends two reports whenever two or more are waiting, both from one slice queue if need be, keeping the order of each slot's reports.
      - ``sustained_completions_per_cycle`` from test=workload case "workload window". test=completions case DR-16 (all reports from one slice).
+   * - DR-17
+     - The plan stopped both lanes from the top's bound of each slice's write buffer, which removes one entry for each cycle in which the buffer holds any. Both lanes grant to ports of ``u_slice1`` in every cycle, from slots in slices 0 and 2. The two appends go to different banks and the buffer stays nearly empty, but the bound rises by one a cycle and ready falls on both lanes after about 18 cycles, for requests to every slice. Sized for the worst case instead, the buffer needs ``PORT_RECORDS`` entries and not ``PORT_RECORDS``/2, because a ring whose size is 1 mod 4 puts its last and first entries in one bank. 64 rings of 17 entries with their tails at their last entry, appended two a cycle, leave bank 0 64 behind.
+     - medium
+     - No stop on the lanes. The buffer holds the worst backlog in ``PORT_RECORDS`` + 4 = 68 fixed slots. Ring sizes stay free, since requiring multiples of 4 would allow 36 slots but restrict the port configuration that the interface allows.
+     - test=room case "history write buffer: 64 rings of 17 entries, tails at entry 16".
+   * - DR-18
+     - Ready comes from a register, so each lane takes two requests before the first one's slice is known. With both lanes on one slice in every cycle, a request waits behind the other lane's request and behind its own lane's earlier one, and the plan's bound of 10 with holds is exceeded.
+     - medium
+     - The interface gives the bounds by traffic: 9 with the lanes on different slices, 10 for both lanes on one slice without holds and 12 with holds. The workload run, whose goal is 9, keeps the lanes on different slices.
+     - test=collisions case "DR-2: both lanes on one slice every cycle" (bound 10). ``decision_latency_max_cycles`` from test=workload case "workload drain".

@@ -1,12 +1,12 @@
 Integration notes
 =================
 
-``aft_top`` is a hard macro of 400 x 200 um with its long side north. It talks to the scheduler and the mesh stop across its north edge and takes its core clock, core reset and test ports at the middle of its south edge. These notes give what the chip's top-level team needs to place it, feed it and time it. Its behaviour at the ports is specified in *Interface of the atomic flow tracker*, and its design in *Design of the atomic flow tracker*.
+``aft_top`` is a hard macro of 483.03 x 241.65 um with its long side north. It talks to the scheduler and the mesh stop across its north edge and takes its core clock, core reset and test ports at the middle of its south edge. These notes give what the chip's top-level team needs to place it, feed it and time it. Its behaviour at the ports is specified in *Interface of the atomic flow tracker*, and its design in *Design of the atomic flow tracker*.
 
 Delivered views
 ---------------
 
-``make handoff`` builds every view from a clean checkout and the installed tools.
+The views below are what the block will deliver. The Makefile target ``make handoff``, which is to build all of them from a clean checkout and the installed tools, is not written yet.
 
 =====================================  =========================================================
 view                                   content
@@ -21,7 +21,7 @@ pin list                               the north edge order, bit by bit
 technology set-up script               builds the RVT and LVT kit from the installed platform
 =====================================  =========================================================
 
-FIGURE PENDING: the list of hand-off files and their paths, as the Makefile defines them.
+For now only the slice's views are produced, by ``make slice-abstract`` from the placed slice. It writes the abstract ``aft_slice.lef`` and one Liberty file per corner, ``aft_slice_slow.lib`` and ``aft_slice_fast.lib``, into ``build/aft_slice/results/asap7/aft_slice/base``, where the top's flow reads them. They are views of a placed and unrouted slice with ideal clocks.
 
 The memory macros have typical Liberty views only, derated by 10% at every corner. The Liberty views of the block, and any timing that the chip closes against them, are therefore estimates.
 
@@ -75,12 +75,12 @@ The block has one supply net, ``VDD``, and one ground, ``VSS``. Its supply pins 
 
 The chip feeds the block on M9 at the points of its bump grid. The block's IR figures assume a pitch of 100 um in x and y for each supply, with the two supplies offset by 50 um in x, which inside the outline is:
 
-======  ===================  ==============
-net     x (um)               y (um)
-======  ===================  ==============
-VDD     50, 150, 250, 350    50, 150
-VSS     100, 200, 300        50, 150
-======  ===================  ==============
+======  =======================  ==============
+net     x (um)                   y (um)
+======  =======================  ==============
+VDD     50, 150, 250, 350, 450   50, 150
+VSS     100, 200, 300, 400       50, 150
+======  =======================  ==============
 
 A different bump grid needs the block's IR analysis to be run again with those points.
 
@@ -103,16 +103,24 @@ ports                                           clock       outside the block  i
 
 Every port is registered inside the block at the north edge, and ``sched_req*_ready`` comes from a register. No combinational path runs from an input pin to an output pin.
 
-FIGURE PENDING: clock insertion delay from ``core_clk`` and ``mesh_clk`` to the port registers, at both corners.
+The clock insertion delay from ``core_clk`` and ``mesh_clk`` to the port registers is not measured yet, because no clock tree has been built on either level. The clock tree stage of the top (``make top-cts``), timed at both corners, will give it.
 
 Scan
 ----
 
-The block has full scan in 20 chains on ``scan_in[19:0]`` and ``scan_out[19:0]``. Chains 0 to 15 are the slices', chains 16 to 18 the top's core-clock chains and chain 19 the top's mesh-clock chain, as the interface gives in "Ports of aft_top". Each chain holds about 1,500 flops of one clock domain, and chain 19 shifts on ``mesh_clk``, so the tester must pulse both clocks. In scan shift ``scan_en`` and ``test_mode`` are 1 and both clocks run at 100 MHz. In functional use both must be tied to 0.
+The block has full scan in 20 chains on ``scan_in[19:0]`` and ``scan_out[19:0]``. Chains 0 to 15 are the slices', chains 16 to 18 the top's core-clock chains and chain 19 the top's mesh-clock chain, as the interface gives in "Ports of aft_top". Each chain holds the flops of one clock domain, and chain 19 shifts on ``mesh_clk``, so the tester must pulse both clocks. In scan shift ``scan_en`` and ``test_mode`` are 1 and both clocks run at 100 MHz. In functional use both must be tied to 0.
 
 The chains end at the block's pins with no lock-up latch. A chip that joins a mesh-clock chain to a core-clock chain must add its own lock-up latch.
 
-FIGURE PENDING: flops in each of the 20 chains.
+=========  =============  ==========  ==============
+chains     level          clock       flops
+=========  =============  ==========  ==============
+0 to 15    four a slice   core_clk    1,763 or 1,764
+16 to 18   top            core_clk    1,574 or 1,575
+19         top            mesh_clk    736
+=========  =============  ==========  ==============
+
+The longest chain shifts in 17.6 us at 100 MHz. The 22 flops of the reset and crossing synchronizers are on no chain.
 
 Technology set-up
 -----------------
@@ -122,4 +130,9 @@ The block uses RVT and LVT cells only, and no SLVT cell appears in any of its vi
 Known limits and open items
 ---------------------------
 
-FIGURE PENDING: known limits and open items from the latest sign-off run of each level.
+The block is not signed off. These limits and open items stand:
+
+* No clock tree, routing, GDS or sign-off run has been made yet at either level, so the GDS, netlist and SPEF views, the clock insertion delay, the IR drop and every routed figure are still to come.
+* Both levels miss timing at SS after placement with ideal clocks. The worst slack of the slice and of the top is given in ``runs/README.rst``.
+* The top's own logic is over its size ceiling, 60,951 cells against 45,000. The queue inflight counts take 39,384 of them and need a structural change. The slice passes, with 64,684 cells against 72,000.
+* The testbench catches too few mutants, 21 of 30 at the last run, under the bar of 85%.

@@ -62,68 +62,73 @@ Edges are counted from the edge that accepts the request (E0).
 ====  =============  ===========================================================================
 edge  where          what is registered
 ====  =============  ===========================================================================
-E0    top, west      request at the north pins (the accepting edge)
-E1    top, west      configuration word read (address = queue), flow hash, the queue's inflight count
-E2    top            slot, target slice and bank, limit check and reservation, one request a slice
-E3    slice, north   request enters the slice
-E4    slice          slot table bank read, candidate's room bit
-E5    slice          decision and new entry, forwarded from E5 and E6, response and grant outputs
-E6    top            response and grant captured from the slice, slot table write of E5's entry
-E7    top, west      response output register at the north pins, append at the port's slice
+E0    top, west      request at the north pins (the accepting edge), configuration macro read
+E1    top, west      slot, limit, queue, candidate and age, the queue's inflight count
+E2    top            limit check, reservation and arbitration, request register of the slot's slice
+E3    slice, north   request input register
+E4    slice          slot table bank read
+E5    slice          decision and new entry, forwarded from E5 and E6
+E6    slice          response and grant output registers, masked slot table write of E5's entry
+E7    top, west      response output register at the north pins
 E8    scheduler      response sampled
 ====  =============  ===========================================================================
 
-The nominal latency is thus eight cycles against the scheduler's nine. The one spare stage is reserved for the room check (see below). The long trips between the west end of the strip and ``u_slice3`` (E2 to E3 and E6 to E7, about 300 um each) get no repeater stage, because buffered M6 or M7 covers 300 um in about 150 to 250 ps at SS. Any stage added later goes on the paths of all four slices alike. Each slice then keeps the same latency, and responses and grants stay in order.
+Each lane reads its own configuration macro at the accepting edge, addressed from the queue field at the pins. The slot and its slice are therefore known in the E0 cycle, and E1 registers them with the rest of the request. This wins back the cycle that the slice's output registers at E6 cost, so the latency without contention is eight cycles against the scheduler's nine, and no stage is spare. A request that stays at E0 copies its word from the macro's output, because the next read replaces it.
 
-The E2 arbiter serves at most one request a slice in each cycle. A request that waited at E2 goes ahead of a new one, and lane 0 goes first only between requests of equal age. Each lane has a skid buffer behind E0 and E1, and a lane that cannot advance deasserts ready. A configuration write takes one cycle of both configuration macros, and both lanes wait for it.
+The long trips between the west end of the strip and ``u_slice3`` (E2 to E3 and E6 to E7, about 400 um each) get no repeater stage, because buffered M6 or M7 covers that distance in about 200 to 330 ps at SS. Any stage added later goes on the paths of all four slices alike. Each slice then keeps the same latency, and responses and grants stay in order.
 
-The queue's inflight limit is checked at E2 against the count read at E1 (see "Queue inflight counts"). When both lanes carry requests of one queue in one cycle, the second is checked against the count that includes the first's reservation. The outcome reaches the slice as ``req_limit``.
+The E2 arbiter serves at most one request a slice in each cycle. A request that waited goes ahead of a newer one, and lane 0 goes first only between requests of equal age. Each lane has a skid entry at E0 and a wait queue of three entries behind E1, which holds a request that lost the arbitration and every later request of its lane. Ready comes from a register and looks one cycle ahead, so it falls while the lane is behind and when the next cycle's arbitration will make the lane wait. A configuration write takes one edge of both configuration macros, and both lanes take no request at that edge.
+
+The queue's inflight count is read as the request leaves E0 and registered at E1 together with the reservations of that cycle. It is checked against the limit from the configuration word in the E1 to E2 stage (see "Queue inflight counts"). When both lanes carry requests of one queue in one cycle, the second in arbitration order is checked against the count that includes the first's reservation. The outcome reaches the slice as ``req_limit``.
 
 The decision loop (E4 to E5) is the critical path of the slice. The bank's read data arrives 240 ps after E4. We then select the newest copy of the entry among the read data and the results registered at E5 and E6, check parity, compare the stored queue with the request's, choose the room bit, and form the new entry, which E5 registers and feeds back to the next cycle's select. The forward compare uses the whole slot number, which keeps a request for slot 16 from picking up slot 0's result in the same word. The write at E6 uses E5's register and the half's mask. A result is thus visible to a request one cycle behind through the E5 forward, two cycles behind through the E6 forward, and three or more behind through the macro.
 
-The room bit is the owner's when the slot is pinned after forwarding and merging, and the candidate's when it is not. The candidate's bit is selected in the E3 to E4 stage, and the loop adds only the owner's 256-way select and a 2:1 choice on whether the count is zero. If the loop does not close at SS, the room check moves to the spare stage, and the slot table write, the forward window and the room threshold move with it.
+The room bit is the owner's when the slot is pinned after forwarding and merging, and the candidate's when it is not. Both come from the same ``room_in`` sample. The candidate's bit is selected in the E4 to E5 stage in parallel with the bank read and is ready long before the bank data, so the loop adds only the owner's 256-way select and a 2:1 choice on whether the count is zero. No stage is spare for the room check, so the loop must close at SS as it stands.
 
 Completion and history paths
 ----------------------------
 
-A grant leaves the slot's slice from its E5 register, is captured in the top at E6 and reaches the ``app0`` or ``app1`` register of the port's slice at E7, with the same latency from every slice. The port's slice assigns the tail pointer at the next edge and counts the entry in the record's occupancy. Appends are never back-pressured, because a list must keep the order in which the scheduler saw the responses. The entry waits in the slice's write buffer until its bank's write port is free. The buffer is one pool of entries for the four banks. In each cycle, each bank with a waiting entry writes its oldest one, which means that a buffer holding any entry writes at least one a cycle.
+A grant leaves the slot's slice from its E6 register, passes one register in the top and reaches the ``app0`` or ``app1`` register of the port's slice at E8, with the same latency from every slice. On the edge after the app register the port's slice assigns the tail and counts the entry in the record's occupancy. Each record keeps the last entry of its ring (base + size - 1, modulo 2,048) from its configuration write, so no adder sits between the record select and the tail update. The assigned entry is staged for one cycle and then joins the slice's write buffer, where it waits until its bank's write port is free.
 
-The top deasserts both lanes' ready when a slice's write buffer could otherwise overflow. Because the slice boundary carries no fill level, the top keeps its own upper bound of each slice's occupancy. It adds the appends that it sends and removes one for each cycle in which the buffer holds an entry, kept with the same delay as the buffer itself. Requests already accepted are counted as grants that can still arrive (see "Sizes and margins").
+Appends are never back-pressured, because a list must keep the order in which the scheduler saw the responses, and the lanes are never stopped for the buffer. The buffer instead holds the worst backlog, 68 entries in fixed slots shared by the four banks (see "Sizes and margins"). In each cycle each bank writes its waiting entry in the lowest slot, and new entries take the lowest free slots. The banks may write in any order, because no entry address is in the buffer twice. A pop that finds its entry in the buffer takes it from there, and a ring reuses an address only after the entry there has been popped.
 
 A completion is read from the crossing FIFO and steered to its port's slice, one completion a slice in each cycle. A flit whose two completions name ports of one slice sends the second a cycle later.
 
 ====  =============  ===========================================================================
 edge  where          what is registered
 ====  =============  ===========================================================================
-C0    top, east      flit popped into the core-side read register
-C1    top            completion steered to its port's slice
-C2    slice, north   completion enters (``cpl_valid``, ``cpl_rec``)
-C3    slice          record's head and occupancy selected (64-way), empty check, head advanced
-C4    slice          history bank read
-C5    slice          popped entry, forwarded from the write buffer if not yet written, parity check
-C6    top            popped slot captured and steered to its slot's slice
-C7    slice          decrement enters its bank's queue (``dec0``, ``dec1``)
+C0    top, east      flit in the core-side head register
+C1    top            completion issued to its port's slice (``cpl_valid``, ``cpl_rec``)
+C2    slice, north   completion input register
+C3    slice          select register: head and occupancy selected (64-way), empty check, head advanced
+C4    slice          history bank read, write buffer lookup
+C5    slice          pop register: popped entry, from the write buffer if not yet written, parity check
+C6    top            popped slot registered and steered to its slot's slice (``dec0``, ``dec1``)
+C7    slice          decrement input register
+C8    slice          decrement in its bank's queue
 ====  =============  ===========================================================================
 
-A completion on an empty list pops nothing and gives a cause 01 report from the port's slice. A history entry with a parity error is popped and gives a cause 11 report there. Every other popped slot is decremented in its slot's slice, which gives the report.
+A completion thus reaches a decrement queue seven edges after the top issues it. A completion on an empty list pops nothing and gives a cause 01 report from the port's slice. The slice does not know its own position, so it puts the record in bits 7:2 of the report's queue field, and the top writes the slice number into bits 1:0 as the report enters its queue. A history entry with a parity error is popped and gives a cause 11 report in the port's slice. Every other popped slot is decremented in its slot's slice, which gives the report.
 
 Decrements
 ----------
 
-A slice keeps four decrement queues, one for each slot bank. In each cycle it issues at most one decrement, the oldest waiting one on a bank that the cycle's request does not use. A decrement on the same slot as the request merges with it into one read-modify-write, with the decrement applied first. A decrement runs through the same E4 to E6 stages as a request and shares its forwarding, so a slot written in one cycle is seen by either stream in the next. At zero the slot unpins. A decrement of a zero count gives a cause 10 report and leaves the count at zero.
+A slice keeps four decrement queues, one for each slot bank. Each bank's head sits in its own register, so the slot table sees four registered candidates, and the other entries of all four banks wait in a shared pool in arrival order. In each cycle the slice issues at most one decrement, the oldest waiting one on a bank that the cycle's request does not use. A decrement on the same slot as the request merges with it into one read-modify-write, with the decrement applied first. A decrement runs through the same E4 to E6 stages as a request and shares its forwarding, so a slot written in one cycle is seen by either stream in the next. At zero the slot unpins. A decrement of a zero count gives a cause 10 report and leaves the count at zero.
 
-A decrement that has waited eight cycles raises ``dec_hold``, and the top's E2 arbiter then holds the next request for that slice for one cycle, which frees the bank. The wait is eight cycles and not two because spread traffic makes two-cycle waits common. Each hold costs a lane one cycle of its rate, and with a two-cycle wait the holds alone would pull the sustained request rate under 2.0. Eight-cycle waits are rare in spread traffic, and the bound still releases a decrement that requests keep locked out (a refused flow that reads one bank in each cycle, for example).
+A head's wait counts the cycles in which it is present, not issued and ``cred_stop`` is low. When the wait reaches eight (``DEC_HOLD_WAIT``) the slice raises ``dec_hold`` for one cycle, and the top's E2 arbiter then holds the next request for that slice for one cycle, which frees the bank. The wait restarts at zero while ``cred_stop`` is high, because a freed request slot is of no use then, and a new hold must follow. Two holds never come in consecutive cycles, so the top never holds one request twice, and a head that reaches its wait right after another one raises its hold a cycle later.
 
-FIGURE PENDING: the longest wait of a decrement at the head of its queue, in cycles (eight plus the cycles from ``dec_hold`` to the freed bank read).
+The wait is eight cycles and not two because spread traffic makes two-cycle waits common. Each hold costs a lane one cycle of its rate, and with a two-cycle wait the holds alone would pull the sustained request rate under 2.0. Eight-cycle waits are rare in spread traffic, and the bound still releases a decrement that requests keep locked out (a refused flow that reads one bank in each cycle, for example).
 
-A slice raises ``cpl_stop`` when one of its decrement queues could overflow. It counts every popped slot that can still arrive once the top has stopped, because in the worst case two decrements a cycle land on one bank while that bank drains one a cycle or less. The margin is derived under "Sizes and margins".
+A decrement at the head of its queue is issued at most 12 cycles later than it would be with its bank idle. It waits eight cycles, one more when another bank's hold came in the cycle before, and three while ``dec_hold`` passes the top's register and the empty E2 register and the freed slot reaches E3. The pipeline model gives the same bound without the delayed hold, threshold + 3 = 11.
+
+A slice raises ``cpl_stop`` when one of its decrement queues could overflow. It counts every popped slot that can still arrive once the top has stopped, because in the worst case two decrements a cycle land on one bank while that bank drains one a cycle or less. The margin is derived under "Sizes and margins". The slice also raises ``cpl_stop`` while ``cred_stop`` is high, because the pop path never stalls and makes cause 01 reports of its own.
 
 Credit reports
 --------------
 
-Every completion gives one credit report, from the slot's slice (causes 00, 10 and slot parity 11) or from the port's slice (causes 01 and history parity 11). A slice sends at most one report a cycle. The top keeps one report queue for each slice, east of the centre of the strip, and its merge sends two reports a cycle onto the credit lanes whenever two or more are waiting, even when both come from one slice's queue. Completions arrive at two a cycle and the lanes have no back-pressure, so a cycle in which the merge sends fewer than two while two wait is lost for good. The queues would then grow until pops stop, and the completion rate would fall under 2.0. Reports for one slot come from one slice's queue in the order of their decrements, and the merge keeps that order.
+Every completion gives one credit report, from the slot's slice (causes 00, 10 and slot parity 11) or from the port's slice (causes 01 and history parity 11). A slice sends at most one report a cycle. The top keeps one report queue for each slice, east of the centre of the strip, and its merge sends two reports a cycle onto the credit lanes whenever two or more are waiting, even when both come from one slice's queue. Lane 0 takes the head of the first non-empty queue from a rotating start and lane 1 the head of the next one, or else the second entry of the same queue. The start moves past the last queue served, so a non-empty queue is served at least every second cycle. Completions arrive at two a cycle and the lanes have no back-pressure, so a cycle in which the merge sends fewer than two while two wait is lost for good. The queues would then grow until pops stop, and the completion rate would fall under 2.0. Reports for one slot come from one slice's queue in the order of their decrements, and the merge keeps that order.
 
-When a report queue's free entries fall to its margin, the top raises ``cred_stop`` to its slice. The slice then stops issuing decrements and pops, its decrement queues fill and it raises ``cpl_stop``, and the top stops taking completions from the FIFO. The FIFO stops returning credits, and the mesh stop holds its flits. Nothing is dropped anywhere along this chain.
+When a report queue's free entries fall to its margin, the top raises ``cred_stop`` to its slice. The slice then stops sending reports and issuing decrements and raises ``cpl_stop`` at once, and the top stops taking completions from the FIFO. The FIFO stops returning credits, and the mesh stop holds its flits. Nothing is dropped anywhere along this chain.
 
 Queue inflight counts
 ---------------------
@@ -153,18 +158,20 @@ Because decrements queue per bank, a slice that takes a request and a decrement 
 Contention and the latency bound
 --------------------------------
 
-Without contention the latency from E0 to E8 is eight cycles. Two things add a cycle to a request. A request waits one cycle when the other lane takes its slice first, and it waits one cycle when a decrement hold takes the slice's request slot. The arbiter lets a held request through in the next cycle. Each of the two happens at most once to a request, and the latency is at most 10. When the two lanes address different slices, there is no lane wait and the bound is 9.
+Without contention the latency from E0 to E8 is eight cycles. Two things add cycles to a request. A request waits a cycle when the other lane takes its slice first, and it waits a cycle when a decrement hold takes the slice's request slot. When the two lanes address different slices there is no lane wait, a request meets at most one hold, and the bound is 9.
 
-The workload run keeps both requests of a cycle in different slices, and its ``decision_latency_max_cycles`` must be at most 9. The single-slice run can reach 10 and is judged on its rates only.
+Because ready comes from a register, each lane can take two requests before the first one's slice is known at E0. With both lanes on one slice a request can therefore wait behind its own lane's earlier request as well as behind the other lane's, which gives up to 10 without holds and up to 12 with them. The interface, section "Latency", gives these bounds.
+
+The workload run keeps both requests of a cycle in different slices, and its ``decision_latency_max_cycles`` must be at most 9. The single-slice run can reach 12 and is judged on its rates only.
 
 Clocks, resets and the crossing
 -------------------------------
 
 ``core_clk`` enters at the middle of the south edge, and its tree feeds the four slice clock pins along the south margin and, up the middle channel, the strip. ``mesh_clk`` enters at the east end of the north edge and clocks only the write side of the crossing, a small tree beside its pin. Register groups that load rarely (a port record, a queue's count, a FIFO row, queue entries) are clocked through ``aft_clock_gate``, whose test enable is ``scan_en``.
 
-Registers are reset synchronously, except the two flops of each reset synchronizer, because no ASAP7 scan flop has an asynchronous reset. Each asynchronous reset has its own ``aft_reset_sync`` in its domain. The top's core logic takes the synchronized core reset directly, and each slice registers it once more at its ``rst_n`` input.
+Registers are reset synchronously, except the two flops of each reset synchronizer, because no ASAP7 scan flop has an asynchronous reset. The top has three ``aft_reset_sync``: the core reset in the core domain, the mesh reset in the mesh domain, and a core-domain copy of the mesh reset that clears the FIFO's core side. The top's core logic takes the synchronized core reset directly, and each slice registers it once more at its ``rst_n`` input.
 
-The crossing is an asynchronous FIFO of 16 flits with Gray pointers.
+The crossing is an asynchronous FIFO of 16 flits with Gray pointers. The core side copies the entry at its read address into a head register once the synchronized write pointer shows it full, and frees the entry only when the flit is popped. A flit still in the head register at a core reset is therefore read again after it.
 
 .. list-table::
    :header-rows: 1
@@ -231,24 +238,24 @@ After the core reset, the slot table clear writes an unpinned entry with valid p
 Test
 ----
 
-The block has full scan. We swap flops for SDFH cells and stitch them by location in our scripts, because the flow's scan replacement fails on ASAP7. Each chain stays inside one clock domain and one level and holds about 1,500 flops. No chain needs a lock-up latch. The reset and crossing synchronizers stay off the chains.
+The block has full scan. Synthesis maps every flop outside the synchronizers to the SDFH cell of its drive and threshold, because the flow's scan replacement fails on ASAP7, and our scripts stitch the chains by location. Each chain stays inside one clock domain and one level. No chain needs a lock-up latch. The 22 flops of the top's reset and crossing synchronizers stay off the chains. The counts below are from the placed scan netlists.
 
 ===========  ================  ============  ================
-chains       level             clock         flops (about)
+chains       level             clock         flops
 ===========  ================  ============  ================
-0 to 15      four a slice      core_clk      1,500 each
-16 to 18     top               core_clk      1,500 each
-19           top               mesh_clk      1,100
+0 to 15      four a slice      core_clk      1,763 or 1,764
+16 to 18     top               core_clk      1,574 or 1,575
+19           top               mesh_clk      736
 ===========  ================  ============  ================
 
-The chain numbering on ``scan_in`` and ``scan_out`` is given in the interface, section "Ports of aft_top". Each slice brings its four chains to its ``scan_in[3:0]`` and ``scan_out[3:0]`` on its south edge, and the top wires them to its ports at the middle of its south edge. In the ``shift`` mode, ``scan_en`` and ``test_mode`` are held at 1 by case analysis, the clock gates pass the clock because their test enable is ``scan_en``, and both clocks run at 100 MHz. A chain of 1,500 flops shifts in 15 us.
+A slice holds 7,053 scan flops and 341 clock gates, and the top 5,460 scan flops and 16 clock gates.
 
-FIGURE PENDING: flops in each of the 20 chains, from the scan netlists.
+The chain numbering on ``scan_in`` and ``scan_out`` is given in the interface, section "Ports of aft_top". Each slice brings its four chains to its ``scan_in[3:0]`` and ``scan_out[3:0]`` on its south edge, and the top wires them to its ports at the middle of its south edge. In the ``shift`` mode, ``scan_en`` and ``test_mode`` are held at 1 by case analysis, the clock gates pass the clock because their test enable is ``scan_en``, and both clocks run at 100 MHz. The longest chain, 1,764 flops, shifts in 17.6 us.
 
 Floorplan
 ---------
 
-The top is a 2:1 rectangle of 400 x 200 um with its long side north. The four slices stand in one row along the south, 12 um apart and centred, with their south edges about 2 um from the top's south edge. Their north edges lie at about y = 138 um. A 4 um band above them keeps the top's cells clear of the slice pins, and the strip of about 58 um above that holds the top's logic and its two macros. The channels between the slices carry only wires, the clock trunk and its buffers.
+The top is a 2:1 rectangle of 483.03 x 241.65 um with its long side north. The four slices stand in one row along the south, 11.88 um apart and centred. Their south edges are at y = 4.32 um, which leaves 3.24 um inside the core for the top's wires to their clock and test pins, and their north edges at y = 182.52 um. The strip of about 58 um above them holds the top's logic and its two macros. The channels between the slices carry only wires, the clock trunk and its buffers.
 
 The scheduler and mesh pins are on the north edge on M7, in the order of the pin list (``flow/aft_top/pins.txt``), and the strip follows the same order so that each unit sits under its pins. ``core_clk``, ``core_rst_n`` and the test ports are at the middle of the south edge.
 
@@ -256,30 +263,30 @@ The scheduler and mesh pins are on the north edge on M7, in the order of the pin
    :header-rows: 1
    :widths: 14 30 56
 
-   * - x (about, um)
+   * - order, west to east
      - pins above
      - units in the strip
-   * - 0 to 120
+   * - 1
      - request lanes 0 and 1 (88 pins)
-     - both configuration macros, request registers, skid buffers, hash, queue inflight counts, E2 arbiter
-   * - 120 to 195
+     - both configuration macros, request registers, skid entries and wait queues, hash, queue inflight counts, E2 arbiter
+   * - 2
      - response lanes 0 and 1 (34 pins)
-     - steering to the slices, response capture and output registers, grant crossbar
-   * - 195 to 210
+     - steering to the slices, response output registers, grant crossbar
+   * - 3, the centre
      - none
      - room register, clock trunk from the middle channel
-   * - 210 to 305
+   * - 4
      - credit lanes 0 and 1 (50 pins)
      - report queues, merge, credit lane registers, popped slot steering
-   * - 305 to 400
+   * - 5
      - mesh channel, ``mesh_clk`` and ``mesh_rst_n`` (68 pins)
      - crossing FIFO, flit register and decode, completion and configuration steering
 
-The two configuration macros stand at the west end on either side of a logic channel, with their pin edges facing it (the west one mirrored). The far trips run from the west request logic to ``u_slice3`` and back, about 300 um each way. The room register sits at the centre, so the outer slices' room pins are about 160 um from it.
+The two configuration macros stand against the north edge at the west end, on either side of a logic channel of 13.5 um, with their pin edges facing it (the west one mirrored). The far trips run from the west request logic to ``u_slice3`` and back, about 400 um each way. The room register sits at the centre, so the outer slices' room pins are about 190 um from it.
 
-Each slice is 90.072 x 136.08 um. Its eight macros sit against its south edge in two groups, the slot table banks in the west and the history banks in the east. Each group is two columns of two macros. The macros have their pins on their west edge. The west column of a group is mirrored, and the pins of both columns face a logic channel of about 10 um between them. The bank address, mask and write data registers and the read data capture sit in that channel, where a bank's read data reaches the decision logic over a short wire. The clock pin is at the middle of the south edge, between the groups, with ``rst_n``, ``scan_en``, ``test_mode`` and the scan ports beside it. The decision loop, the port records, the write buffer and the queues fill the band between the macros and the north edge.
+Each slice is 111.024 x 178.2 um. Its eight macros sit against its south edge in two groups, the slot table banks in the west and the history banks in the east. Each group is two columns of two macros. The macros have their pins on their west edge. The west column of a group is mirrored, and the pins of both columns face a logic channel of about 10 um between them. The bank address, mask and write data registers and the read data capture sit in that channel, where a bank's read data reaches the decision logic over a short wire. ``clk`` is at the middle of the south edge, between the groups, with ``scan_en``, ``test_mode``, ``scan_in`` and ``scan_out`` beside it, facing the top's test pins at the middle of its own south edge. The decision loop, the port records, the write buffer and the queues fill the band between the macros and the north edge.
 
-The slice's other 542 signal pins are on its north edge, grouped by the top units that they face. On M5, at one pin every third track (0.144 um), they take about 78 um of the 90 um edge. The 256-bit ``room_in`` bus is the largest group.
+The slice's other 543 pins, its signal pins and ``rst_n``, are on its north edge, grouped by the top units that they face. On M5, at one pin every third track (0.144 um), they take about 78 um of the 111 um edge. The 256-bit ``room_in`` bus is the largest group, and ``rst_n`` sits with the configuration group.
 
 Partitions route up to M6 and the top up to M7. M8 and M9 carry power only.
 
@@ -309,7 +316,9 @@ block           3.0%    21 mV
 
 Macro power is taken at full activity, 1.5 mW for each two-port and 0.8 mW for each single-port macro. That is 12.0 mW in each slice and 1.6 mW in the top, 49.6 mW for the block. Cell power comes from the workload run.
 
-The chip feeds the block on M9 at the points of its bump grid. We assume a pitch of 100 um in x and y for each supply, with the two supplies offset by 50 um in x. Inside the outline that puts VDD at x = 50, 150, 250 and 350 um and VSS at x = 100, 200 and 300 um, all at y = 50 and 150 um. VDD then sits over the slice centres and VSS over the channels. This pitch is the chip's assumption, and the top's IR figure holds only for it.
+The chip feeds the block on M9 at the points of its bump grid. We assume a pitch of 100 um in x and y for each supply, with the two supplies offset by 50 um in x. Inside the outline that puts VDD at x = 50, 150, 250, 350 and 450 um and VSS at x = 100, 200, 300 and 400 um, all at y = 50 and 150 um. This pitch is the chip's assumption, and the top's IR figure holds only for it.
+
+The IR drop is not measured yet at either level. The first figures will come from the static IR analysis of the routed slice and the routed top in the first full sign-off run, since nothing is routed so far.
 
 Timing budgets
 --------------
@@ -328,9 +337,9 @@ scan mux                        15                15              0
 left for logic and wire         1,053             905             1,030
 ==============================  ================  ==============  ==============
 
-The SRAM-launched stages are E1 to E2 (configuration word, slot add, steering), E4 to E5 (the decision loop) and C4 to C5 (the popped entry). Their 900 ps rest on the macros' typical model and are estimates. An RVT flop adds about 25 ps of launch and 20 ps of setup, and the critical loops keep LVT flops.
+The SRAM-launched stages are E0 to E1 (configuration word, hash and slot add, target slice), E4 to E5 (the decision loop) and C4 to C5 (the popped entry). Their 900 ps rest on the macros' typical model and are estimates. An RVT flop adds about 25 ps of launch and 20 ps of setup, and the critical loops keep LVT flops.
 
-Each slice port is registered on both sides. The slice constraints give its inputs 60% of the period outside the slice (750 ps) and its outputs 65% (813 ps), which leaves 500 ps and 437 ps inside for the wire between the pin and its register. The long trips fit in the outside share. From an E2 register at the west end, the path to ``u_slice3`` has about 640 ps after launch and uncertainty for about 330 um of buffered wire, which takes 150 to 250 ps. Flat timing across the hierarchy checks these paths whole.
+Each slice port is registered on both sides. The slice constraints give its inputs 60% of the period outside the slice (750 ps) and its outputs 65% (813 ps), which leaves 500 ps and 437 ps inside for the wire between the pin and its register. The long trips fit in the outside share. From an E2 register at the west end, the path to ``u_slice3`` has about 640 ps after launch and uncertainty for about 400 um of buffered wire, which takes about 200 to 330 ps. Flat timing across the hierarchy checks these paths whole.
 
 Sizes and margins
 -----------------
@@ -338,100 +347,126 @@ Sizes and margins
 Slice outline
 ~~~~~~~~~~~~~
 
-A partition is sized at 54% utilization. The area counted is the cell area of the scan netlist, plus 15% for the clock tree and repair, plus the macro area. We take the outline first and derive the cell area that it holds.
+A partition is sized at 54% utilization. The area counted is the cell area of the scan netlist, plus 15% for the clock tree and repair, plus the macro area, all divided by 0.54. The macros count at their footprint, 8.36 x 33.6 um each.
 
 ===============================================  ==============
-item                                             value
+item (first synthesis)                           value
 ===============================================  ==============
-outline, 90.072 x 136.08 um (504 rows)           12,257 um2
-54% of it                                        6,619 um2
-eight macros, 8.36 x 33.6 um each                2,247 um2
-left for cells with the 15% allowance            4,372 um2
-scan-netlist cell area it holds                  3,801 um2
-mean cell area at 24,000 cells                   0.158 um2
+cell area as synthesized, 5,853 flops            6,903 um2
+SDFH swap, 0.073 um2 a flop                      427 um2
+scan-netlist cell area                           7,330 um2
+with the 15% allowance                           8,430 um2
+eight macros                                     2,247 um2
+needed at 54%                                    19,770 um2
+outline, 111.024 x 178.2 um                      19,784 um2
 ===============================================  ==============
 
-The outline is fixed at RTL freeze from the measured scan-netlist area.
+The height of 178.2 um also keeps the top a 2:1 rectangle with a strip of 58 um above the slices. The latest slice netlist placed in this outline at 54.9% utilization.
 
-FIGURE PENDING: scan-netlist cell area of ``aft_slice`` at first synthesis, and the outline that it gives at 54%.
+The RTL has grown since. Its latest synthesis gives 10,318 um2, of which the eight macros take 2,202 um2 at their Liberty area, which leaves 8,116 um2 of scan cells with 7,053 flops. By the same rule it asks for 21,450 um2, about 115 x 186.5 um. The outline is fixed at RTL freeze from the measured scan-netlist area, and RTL freeze is not declared yet.
 
 Top outline
 ~~~~~~~~~~~
 
-The row of slices sets the width, 4 x 90.072 + 3 x 12 = 396.3 um, which with edge margins gives 400 um. The 2:1 rule then sets the height at 200 um, and the strip is what is left above the slices. The top's logic needs far less. At the mean cell area above, 15,000 cells with the 15% allowance and the two configuration macros (351 um2 each) come to about 3,430 um2, or about 15% of the 23,200 um2 strip. The rest of the strip carries the buses between the west logic and the slices and the buffers of the long trips.
-
-FIGURE PENDING: scan-netlist cell area of ``aft_top`` at first synthesis.
+The row of slices sets the width, 4 x 111.024 + 3 x 11.88 = 479.7 um, which with edge margins gives 483.03 um. The 2:1 rule then sets the height at 241.65 um, and the strip is what is left above the slices, about 481 x 58 um or 27,900 um2. The synthesis of the top's own logic gives 7,972 um2, of which the two configuration macros take 688 um2 at their Liberty area, which leaves 7,284 um2 of scan cells. With the 15% allowance and the macros' footprint (351 um2 each) that is about 9,080 um2, a third of the strip. The rest of the strip carries the buses between the west logic and the slices and the buffers of the long trips.
 
 Room threshold
 ~~~~~~~~~~~~~~
 
-A decision reads a room bit that lags the port's occupancy, and the threshold must cover the grants that the bit cannot yet see. In the plan's pipeline a grant decided at edge d is seen by decisions from d + 8 on.
+A decision reads a room bit that lags the port's occupancy, and the threshold must cover the grants that the bit cannot yet see. In the RTL a grant decided at edge d is seen by decisions from d + 8 on.
 
 =========  =========================================================
 edge       event
 =========  =========================================================
 d          decision (E5)
-d + 1      grant captured in the top (E6)
-d + 2      append registered in the port's slice (E7)
-d + 3      tail assigned, occupancy counts the entry
-d + 4      ``room_out`` register of the port's slice
-d + 5      top register
-d + 6      ``room_in`` register of every slice
-d + 7      candidate's room bit registered (E4 of a later request)
-d + 8      the later request's decision (E5) includes the entry
+d + 1      grant output register of the slot's slice (E6)
+d + 2      top register
+d + 3      ``app0`` or ``app1`` register of the port's slice
+d + 4      tail assigned, occupancy counts the entry
+d + 5      ``room_out`` register of the port's slice
+d + 6      top register
+d + 7      ``room_in`` register of every slice
+d + 8      the first decision (E5) that includes the entry
 =========  =========================================================
 
-A decision therefore misses the grants of the seven edges before it and of its own edge, two a cycle. That is 16 grants including itself, so ``ROOM_THRESHOLD`` is 16 with the rule of the interface, section "Decision" (refused when fewer than 16 entries are free). The owner's bit is one edge younger than the candidate's and is covered by the same figure. If the room check moves to the spare stage, the chain gains an edge and the threshold becomes 18.
-
-FIGURE PENDING: edges from a decision to the first decision that sees its append, in the RTL (at most 8 for ``ROOM_THRESHOLD`` = 16).
+A decision therefore misses the grants of the seven edges before it and of its own edge, two a cycle. That is 8 edges and 16 grants including itself, so ``ROOM_THRESHOLD`` is 16 with the rule of the interface, section "Decision" (refused when fewer than 16 entries are free). The owner's and the candidate's bits come from the same ``room_in`` sample, so one figure covers both.
 
 Write buffer
 ~~~~~~~~~~~~
 
-The top's bound of a slice's buffer occupancy counts a grant when it captures it at E6. When the top lowers ready at edge r, from the bound at r - 1, requests accepted at edges r - 6 to r are not yet counted, and each can be delayed by a lane wait and a hold. That is up to 2 x (7 + 2) = 18 grants. Ready must fall while the buffer still has 18 free entries. In the one-slice case a slice takes one append a cycle and writes at least one. The bound does not grow, and a depth of a few entries above the margin keeps ready high in both sustained runs.
+Appends are never stopped, so the buffer holds the worst backlog. Each bank writes one entry a cycle and the slice takes two appends a cycle. A port's consecutive entries rotate over the banks, except where a ring whose size is 1 mod 4 wraps. Its last and first entries then fall in the same bank, so one port can give a bank two consecutive entries. A bank can therefore fall behind by one entry a cycle, but only while new ports keep coming, which bounds the backlog at ``PORT_RECORDS`` entries and not ``PORT_RECORDS``/2. As an example, take 64 rings of 17 entries whose tails all sit at their last entry in bank 0. Appended two a cycle, one port after another, they give bank 0 two entries in every cycle for 64 cycles and leave it 64 behind. While two banks are behind the buffer does not grow.
 
-FIGURE PENDING: write buffer depth and the top's stop count, from the RTL's latency from E0 to the top's count.
+Four more slots cover the cycle between arrival and write, so the buffer has ``PORT_RECORDS`` + 4 = 68 fixed slots, and the lanes have no stop for it. Requiring ring sizes that are multiples of 4 would allow 36 slots, but we keep any size, as the interface allows.
 
 Decrement queues
 ~~~~~~~~~~~~~~~~
 
-A slice registers ``cpl_stop`` at edge t from its queues' occupancy at t - 1. The top issues no completion later than t + 2 (interface, section "Slice boundary"), and a completion issued at C1 enters its decrement queue six edges later, at C7. The decrements that can still enter after the sample are those issued at C1 from t - 6 to t + 2, nine edges at two a cycle. All of them can land on one bank, so each bank queue must still have 18 free entries when ``cpl_stop`` is raised. A working depth above that keeps pops flowing in the sustained runs, where a queue waits at most about eight cycles before a hold frees its bank. The plan is 18 + 6 = 24 entries a bank.
-
-FIGURE PENDING: decrement queue depth and the ``cpl_stop`` threshold, from the RTL's latency from C1 to the decrement queue.
+Each slice has four head registers and a shared pool of 26 entries, 30 in all. A completion issued by the top at C1 enters a decrement queue seven edges later, at C8. The slice samples the entries held plus the decrements in its input register, and registers ``cpl_stop`` high when they exceed 10. After the last sample that keeps ``cpl_stop`` low, at edge k, completions issued from k - 5 to k + 4 can still arrive: those from k - 5 to k are already on their way, and the top issues none later than two cycles after the edge at which the next sample's stop is registered (interface, section "Slice boundary"). That is 10 edges at two a cycle, 20 decrements, and all of them can land on one bank, so 10 + 20 = 30 entries. The ten below the stop keep pops flowing in the sustained runs, where a head waits at most about eight cycles before a hold frees its bank.
 
 Report queues
 ~~~~~~~~~~~~~
 
-The top raises ``cred_stop`` at one edge from its queue's occupancy at the edge before, and the slice registers it at the next. The slice may send reports for eight more cycles (interface, section "Slice boundary"), and the top captures each one edge later. That is 1 + 1 + 8 + 1 = 11 reports at one a cycle after the sample, so a queue must still have 11 free entries when it raises ``cred_stop``. Because the merge drains two a cycle, the queues only absorb bunching, mostly from decrements that waited.
+Each slice has a report queue of 16 entries. A completion becomes a pop report four edges after the top issues it (C1 to C5), so after the last sample that keeps ``cpl_stop`` low, completions issued over eight edges can still report, one a cycle. The slice therefore holds back decrements and asks for ``cpl_stop`` once its reports plus the decrement reports in flight reach 16 - 8 = 8. It sends no report from the edge at which it sees ``cred_stop`` high.
 
-FIGURE PENDING: report queue depth and the ``cred_stop`` threshold.
+The top keeps 12 entries for each slice and registers ``cred_stop`` when a queue would hold 7 or more. After the edge of that decision, at most 1 + 1 + 8 + 1 = 11 more reports arrive from the slice: the edge of the decision, the slice's register, the eight cycles that the interface allows (section "Slice boundary") and the top's capture. The merge serves a non-empty queue at least every second cycle, so at least 5 leave meanwhile, and a queue holds at most 6 + 11 - 5 = 12. Because the merge sends two reports a cycle even from one queue, the queues only absorb bunching, mostly from decrements that waited.
 
 Crossing FIFO
 ~~~~~~~~~~~~~
 
 The credit loop, from a flit leaving the mesh stop to the credit for its entry reaching the mesh stop's count, is 12 to 15 mesh cycles. About 10 of them are in the block. A flit takes one mesh edge into the input register and one into the FIFO, the write pointer takes up to three core cycles to reach the core side, a pop takes one, and the read pointer takes up to three mesh cycles back before the credit register. The full rate is one flit a core cycle, 0.8 flits a mesh cycle, so the loop needs 0.8 x 15 = 12 entries. We take 16, a power of two for the Gray pointers, which holds the full rate for a loop of up to 20 mesh cycles.
 
-Cell counts at first synthesis
-------------------------------
+Cell counts at synthesis
+------------------------
 
-The requirements estimate 24,000 cells a slice and 15,000 for the top's own logic, 111,000 for the whole block. The specification's sign-off limits plan twice that, 48,000 a slice and 30,000 for the top, and the sign-off size check allows 1.5 times the limits' plan. The outline follows the measured figure. A slice near the limits' plan would grow to about 116 x 175 um at the same aspect, and the top to about 500 x 250 um.
+The requirements estimate 24,000 cells a slice and 15,000 for the top's own logic, 111,000 for the whole block. The specification's limits plan 48,000 a slice and 30,000 for the top, and the sign-off size check allows 1.5 times the limits' plan. The counts below are from the latest synthesis of each level, by the flow with the area script and the scan flops in. These measurements correct the planned sizes.
 
-==================  ===================  ===================  =======================
-level               requirements         sign-off limits      size check ceiling
-==================  ===================  ===================  =======================
-``aft_slice``       24,000               48,000               72,000
-``aft_top``         15,000               30,000               45,000
-block               111,000              222,000              333,000
-==================  ===================  ===================  =======================
+==================  ============  ===============  ===================  ==========
+level               requirements  limits' plan     size check ceiling   measured
+==================  ============  ===============  ===================  ==========
+``aft_slice``       24,000        48,000           72,000               64,684
+``aft_top``         15,000        30,000           45,000               60,951
+block               111,000       222,000          333,000              319,687
+==================  ============  ===============  ===================  ==========
 
-FIGURE PENDING: cells of ``aft_slice`` and ``aft_top`` at first synthesis, with the share of the port records in a slice and of the queue inflight counts in the top.
+The slice passes the size check (64,684 < 72,000). The top does not (60,951 > 45,000).
+
+=====================================  ==========  ==========
+unit of ``aft_slice``                  cells       share
+=====================================  ==========  ==========
+port records                           32,081      50%
+history write buffer                   20,617      32%
+decrement queue pool                   4,789       7%
+slot table logic                       3,525       5%
+report queue                           2,054       3%
+other logic of the slice               953         1%
+history, other logic                   657         1%
+macros                                 8
+=====================================  ==========  ==========
+
+A slice has 7,053 flops and 341 clock gates. Its excess over the limits' plan, 16,684 cells, is less than the write buffer alone, which is sized for the worst case because the lanes have no stop.
+
+=====================================  ==========  ==========
+unit of ``aft_top``                    cells       share
+=====================================  ==========  ==========
+queue inflight counts                  39,384      65%
+credit merge                           8,248       14%
+crossing FIFO                          5,918       10%
+request lanes, two                     3,195       5%
+crossbar                               2,461       4%
+other logic of the top                 1,670       3%
+synchronizers                          73
+macros                                 2
+=====================================  ==========  ==========
+
+The top has 5,488 flops. The queue inflight counts alone are near the ceiling, because each of the 256 counts decodes and sums two reservations and four releases in every cycle. They need a structural change to come under the limit, for example one update a queue a cycle with the merging of reservations and releases done centrally. This is an open item.
 
 Port records
 ------------
 
-``PORT_RECORDS`` is 64. The 8-bit port field of a request names exactly 256 ports, and with slice = port[1:0] and record = port[7:2] each slice holds 64 of them. A record holds head, tail and base (11 bits each) and size and occupancy (12 bits each), 57 flops. The array is 3,648 flops a slice before the 64-way selects and the room compares. The records are the part of a slice that moves its size most. The RTL keeps the parameter open from 48 to 80 for a derivative with another port count. If the first synthesis is far from the planned size at 64, we correct the planned size and keep every port.
+``PORT_RECORDS`` is 64. The 8-bit port field of a request names exactly 256 ports, and with slice = port[1:0] and record = port[7:2] each slice holds 64 of them. A record holds base, last entry, head and tail (11 bits each), size and occupancy (12 bits each) and its room bit, 69 flops, and the array is 4,416 flops a slice. With their 64-way selects the records take 32,081 cells, half the slice, but the slice passes its size check and the block's overrun is in the top's queue counts, so we keep every port. The RTL keeps the parameter open from 48 to 80 for a derivative with another port count.
 
 Model checking
 --------------
 
-FIGURE PENDING: the model checking section, to be included from the model documents once they are written.
+.. include:: models.rst
+   :start-line: 3
