@@ -6,7 +6,7 @@ SIGNOFF_CORES ?= 4
 
 include flow/flow.mk
 
-.PHONY: all ci model bench early signoff handoff clean
+.PHONY: all ci model bench signoff clean
 
 all: signoff
 
@@ -21,6 +21,12 @@ bench:
 # Every landing
 ci:
 	bash scripts/ci.sh
+
+# Every level from a clean checkout, then the sign-off command on each. The flow
+# ends at placement for now, so the whole runs fail on the layout checks.
+signoff: slice-place slice-report slice-abstract top-place top-report
+	signoff run signoff/aft_slice.toml -j $(SIGNOFF_CORES)
+	signoff run signoff/aft_top.toml -j $(SIGNOFF_CORES)
 
 clean:
 	rm -rf build/*

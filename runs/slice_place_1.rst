@@ -14,12 +14,4 @@ We moved the tail, head and occupancy updates into each record, which compares t
 
 The global-placement congestion estimate showed 8.35% overflowed tiles (top 1% at 1.25), concentrated over the port records, which is the next item to watch.
 
-=================  =========  ========  =========  =========
-figure             place 1    place 2
-=================  =========  ========  =========  =========
-WNS (ps)           -290
-TNS (ns)           -542
-hold WNS (ps)      -9.5
-utilization (%)    55.6
-cells              67,934
-=================  =========  ========  =========  =========
+The figures of this run and the next are in ``slice_place_2.rst``.
