@@ -43,7 +43,7 @@ Every decision is compared with a reference table to which each operation is app
 * A decrement at the head of its queue waits at most 5 cycles in which ``cred_stop`` is low.
 * Counts stay in range. A decrement of zero leaves zero.
 
-It leaves out parity, the queue mismatch error (one queue), the response fields other than the entry, the top's queue count, the two-lane arbiter (one request a cycle reaches the slice), the room bit's lag, the raising of ``cpl_stop`` (arrivals never exceed the free entries) and the full sizes (4 banks of 128 words, 24-entry queues). A run with a third decrement had not finished after six minutes on two threads, so the budget stays at two. Bank 1 has a single slot to save states, and a second slot there was not run at this budget. The plan's hold after eight cycles was also run (``HOLD_WAIT`` = 8). It passed with a bound of 11 cycles, 1,603,860 states in 76 s.
+It leaves out parity, the queue mismatch error (one queue), the response fields other than the entry, the top's queue count, the two-lane arbiter (one request a cycle reaches the slice), the room bit's lag, the raising of ``cpl_stop`` (arrivals never exceed the free entries) and the full sizes (4 banks of 128 words, 30 decrement entries a slice). A run with a third decrement had not finished after six minutes on two threads, so the budget stays at two. Bank 1 has a single slot to save states, and a second slot there was not run at this budget. The plan's hold after eight cycles was also run (``HOLD_WAIT`` = 8). It passed with a bound of 11 cycles, 1,603,860 states in 76 s.
 
 Findings
 --------
