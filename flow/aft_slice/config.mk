@@ -96,5 +96,13 @@ export PRE_CTS_TCL            = $(AFT_FLOW)/scripts/pre_cts.tcl
 export POST_CTS_TCL           = $(AFT_FLOW)/scripts/post_cts.tcl
 export CTS_BUF_LIST           = BUFx12_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx4_ASAP7_75t_L
 
+# Global routing
+# Route 1 ended global routing with M3 at 72% and M2 at 57% of the capacity
+# that the platform's flat 0.25 leaves, and its detailed route left 38,162
+# markers after the first pass, most on M2 and M3 (run record "aft_slice
+# route 1"). The router gets less of M2 and M3 than the placer assumed.
+export PRE_GLOBAL_ROUTE_TCL  = $(AFT_FLOW)/scripts/grt_layers.tcl
+export GRT_LAYER_ADJUSTMENTS = M2:0.5 M3:0.4 M4:0.2 M5:0.2 M6:0.2
+
 # Final netlist
 export PRE_FINAL_REPORT_TCL = $(AFT_FLOW)/scripts/unique_names.tcl

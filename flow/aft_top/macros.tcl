@@ -31,6 +31,31 @@ foreach index {0 1 2 3} {
   set x [snap_slice_x [expr { $x + $slice_width + $channel }]]
 }
 
+# Each slice's scan ports stand straight under its own scan pins
+# (aft_top/pins_south.txt), so that the port-to-slice wires are a few um long.
+foreach index {0 1 2 3} {
+  set inst [$block findInst u_slice$index]
+  lassign [$inst getLocation] slice_x slice_y
+  foreach kind {scan_in scan_out} {
+    for { set bit 0 } { $bit < 4 } { incr bit } {
+      set mterm [[$inst getMaster] findMTerm "$kind\[$bit\]"]
+      set port [$block findBTerm "$kind\[[expr { 4 * $index + $bit }]\]"]
+      if { $mterm == "NULL" || $port == "NULL" } {
+        utl::error FLW 953 "No $kind\[$bit\] on u_slice$index or no matching top port."
+      }
+      set pin_box [$mterm getBBox]
+      set pin_x [expr { $slice_x + ([$pin_box xMin] + [$pin_box xMax]) / 2 }]
+      set port_box [[lindex [$port getBPins] 0] getBBox]
+      set port_x [expr { ([$port_box xMin] + [$port_box xMax]) / 2 }]
+      if { abs($pin_x - $port_x) > 1 } {
+        utl::error FLW 954 "Top port [$port getName] at x = [expr { $port_x / double($dbu) }] um\
+          misses u_slice$index/$kind\[$bit\] at [expr { $pin_x / double($dbu) }] um."
+      }
+    }
+  }
+}
+utl::info FLW 955 "The slices' scan ports stand under their scan pins."
+
 # Configuration SRAMs
 # Lane 0 at the west edge, mirrored to face east, and lane 1 across a logic
 # channel facing west, both against the north edge under the request pins.

@@ -2,6 +2,8 @@
 # A list holds "group SIDE NAME" lines, port names (a bus expands lowest bit
 # first), explicit bit ranges such as data[0:41], and "center PORT", which puts
 # that port at the middle of its edge. Lines before any group are on the north.
+# A south group may end its line with "at X PITCH" (um): its middle slot then
+# stands at X and its ports PITCH apart, and "skip" leaves a slot empty.
 
 proc pin_bits { block entry } {
   if { [regexp {^(.+)\[(\d+):(\d+)\]$} $entry -> name first last] } {
@@ -38,7 +40,7 @@ proc pin_bits { block entry } {
 # Read lists into groups: {side name center bits}
 proc read_pin_groups { block files } {
   set groups {}
-  set group {north list {} {}}
+  set group {north list {} {} {}}
   foreach file $files {
     set handle [open $file]
     foreach line [split [read $handle] "\n"] {
@@ -50,7 +52,9 @@ proc read_pin_groups { block files } {
         if { [llength [lindex $group 3]] > 0 } {
           lappend groups $group
         }
-        set group [list [lindex $line 1] [lindex $line 2] {} {}]
+        set group [list [lindex $line 1] [lindex $line 2] {} {} [lrange $line 3 end]]
+      } elseif { $line == "skip" } {
+        lset group 3 [concat [lindex $group 3] [list {}]]
       } elseif { [lindex $line 0] == "center" } {
         lset group 2 [lindex $line 1]
         lset group 3 [concat [lindex $group 3] [pin_bits $block [lindex $line 1]]]
@@ -62,13 +66,16 @@ proc read_pin_groups { block files } {
     if { [llength [lindex $group 3]] > 0 } {
       lappend groups $group
     }
-    set group {north list {} {}}
+    set group {north list {} {} {}}
   }
   return $groups
 }
 
 proc place_pin_row { names xs y layer size } {
   foreach name $names x $xs {
+    if { $name == "" } {
+      continue
+    }
     place_pin -pin_name $name -layer $layer -location [list $x $y] \
       -pin_size $size -force_to_die_boundary
   }
@@ -137,13 +144,27 @@ foreach group $groups {
   if { $middle < 0 } {
     set middle [expr { [llength $names] / 2 }]
   }
-  set x0 [expr { ($die_x0 + $die_x1) / 2 - $middle * $south_pitch }]
+  set at [lindex $group 4]
+  set pitch $south_pitch
+  set x_middle [expr { ($die_x0 + $die_x1) / 2 }]
+  if { [llength $at] > 0 } {
+    if { [llength $at] != 3 || [lindex $at 0] != "at" } {
+      utl::error FLW 907 "South group [lindex $group 1]: expected 'at X PITCH', found '$at'."
+    }
+    set x_middle [lindex $at 1]
+    set pitch [lindex $at 2]
+  }
+  set x0 [expr { $x_middle - $middle * $pitch }]
   set xs {}
   for { set i 0 } { $i < [llength $names] } { incr i } {
-    lappend xs [on_track [expr { $x0 + $i * $south_pitch }]]
+    lappend xs [on_track [expr { $x0 + $i * $pitch }]]
   }
   place_pin_row $names $xs $die_y0 $pin_layer $pin_size
-  set placed [concat $placed $names]
+  foreach name $names {
+    if { $name != "" } {
+      lappend placed $name
+    }
+  }
 }
 
 # Every port placed exactly once

@@ -1,7 +1,10 @@
-# Scan stitching by location, after global placement
+# Scan stitching by clock branch and location, after global placement
 # SCAN_CHAINS lists CLOCK:SCAN_IN:SCAN_OUT for each chain. The scan flops of a
-# clock are cut into as many strips as that clock has chains, west to east,
-# and each strip is threaded up and down in columns from the south.
+# clock are grouped by the net at their clock pins (one group behind each
+# clock gate; the free flops in tiles), the groups are cut into as many strips
+# as that clock has chains, west to east, and each strip is threaded up and
+# down in columns from the south, one group after another. A link between two
+# flops of one branch needs no hold buffer; one between branches may.
 # A scan flop that already drives a scan output (the RTL's placeholder) stays
 # the last stage of its chain; a chain whose output is tied gets a driver cell.
 # SDFH has only QN, so every stage inverts. One inverter at the end of a chain
@@ -13,6 +16,10 @@ set block [ord::get_db_block]
 set db [ord::get_db]
 set dbu [$block getDefUnits]
 set column_width [expr { round(5.0 * $dbu) }]
+# A clock net with more flops than this is the clock's free part, cut into
+# square tiles of the placement
+set group_limit 64
+set tile_size [expr { round(15.0 * $dbu) }]
 set vt_tag [string range [lindex $::env(ASAP7_USE_VT) 0] 0 end-2]
 
 proc port_net { block name } {
@@ -123,28 +130,72 @@ set chain_index 0
 
 foreach clock [dict keys $chains_of] {
   set chains [dict get $chains_of $clock]
-  set flops {}
+  # Flops by the clock net at their pin: behind one clock gate they share a
+  # small branch of the tree, and a link inside it has little skew. The
+  # clock's free flops, one large net, go by tiles of the placement.
+  set groups {}
   foreach inst [dict get $flops_of $clock] {
-    lassign [$inst getLocation] x y
-    lappend flops [list $inst $x $y]
+    set key [[[$inst findITerm CLK] getNet] getName]
+    dict lappend groups $key $inst
   }
-  set flops [lsort -integer -index 1 $flops]
-  set count [llength $flops]
+  set tiled {}
+  dict for {key members} $groups {
+    if { [llength $members] <= $group_limit } {
+      dict set tiled $key $members
+      continue
+    }
+    foreach inst $members {
+      lassign [$inst getLocation] x y
+      dict lappend tiled "$key@[expr { $x / $tile_size }],[expr { $y / $tile_size }]" $inst
+    }
+  }
+  set group_list {}
+  set count 0
+  dict for {key members} $tiled {
+    set sx 0
+    set sy 0
+    foreach inst $members {
+      lassign [$inst getLocation] x y
+      incr sx $x
+      incr sy $y
+    }
+    set n [llength $members]
+    lappend group_list [list $members [expr { $sx / $n }] [expr { $sy / $n }]]
+    incr count $n
+  }
+  set group_list [lsort -integer -index 1 $group_list]
   set chain_count [llength $chains]
+  utl::info FLW 937 "Clock $clock: $count scan flops in [llength $group_list] groups by clock branch."
+
+  # Whole groups to each chain, west to east, by count of flops
+  set strips {}
+  set strip {}
+  set taken 0
+  set k 1
+  foreach group $group_list {
+    if { $k < $chain_count && $taken >= $k * $count / $chain_count } {
+      lappend strips $strip
+      set strip {}
+      incr k
+    }
+    lappend strip $group
+    incr taken [llength [lindex $group 0]]
+  }
+  lappend strips $strip
 
   for { set k 0 } { $k < $chain_count } { incr k } {
     lassign [lindex $chains $k] scan_in scan_out
-    set strip [lrange $flops [expr { $k * $count / $chain_count }] \
-      [expr { ($k + 1) * $count / $chain_count - 1 }]]
+    set strip [lindex $strips $k]
     if { [llength $strip] == 0 } {
-      utl::error FLW 934 "Clock $clock has fewer scan flops than chains."
+      utl::error FLW 934 "Clock $clock has fewer scan flop groups than chains."
     }
 
-    # Thread the strip in columns, alternately up and down. Of the four ways to
-    # do so (west or east first, up or down first), take the one whose ends lie
-    # nearest the chain's ports, since the wires from the ends to the ports are
-    # the long ones in the chain. The slice, whose test ports lie under its
-    # chains, keeps the first way (SCAN_ENDS_NEAR_PORTS unset).
+    # Thread the groups in columns, alternately up and down, and each group
+    # from the flop nearest the one before. Of the four ways to do so (west or
+    # east first, up or down first), take the one whose ends lie nearest the
+    # chain's ports, since the wires from the ends to the ports are the long
+    # ones in the chain. The slice, whose test ports lie under its chains,
+    # keeps the first way (SCAN_ENDS_NEAR_PORTS unset).
     set x_west [lindex $strip 0 1]
     set x_east [lindex $strip end 1]
     set span 1000000000
@@ -155,15 +206,33 @@ foreach clock [dict keys $chains_of] {
     foreach from_east $variants {
       foreach down_first $variants {
         set keyed {}
-        foreach flop $strip {
-          lassign $flop inst x y
+        foreach group $strip {
+          lassign $group members x y
           set column [expr { $from_east ? ($x_east - $x) / $column_width : ($x - $x_west) / $column_width }]
           set along [expr { ($column + $down_first) % 2 == 0 ? $y : $span - $y }]
-          lappend keyed [list $inst [expr { $column * $span + $along }]]
+          lappend keyed [list $members [expr { $column * $span + $along }]]
         }
         set candidate {}
+        set point $in_xy
         foreach item [lsort -integer -index 1 $keyed] {
-          lappend candidate [lindex $item 0]
+          set left [lindex $item 0]
+          while { [llength $left] > 0 } {
+            set best_index 0
+            set best_distance -1
+            set index 0
+            foreach inst $left {
+              set d [distance $inst $point]
+              if { $best_distance < 0 || $d < $best_distance } {
+                set best_distance $d
+                set best_index $index
+              }
+              incr index
+            }
+            set inst [lindex $left $best_index]
+            set left [lreplace $left $best_index $best_index]
+            lappend candidate $inst
+            set point [$inst getLocation]
+          }
         }
         set cost [expr { [distance [lindex $candidate 0] $in_xy] + [distance [lindex $candidate end] $out_xy] }]
         if { $best_cost < 0 || $cost < $best_cost } {
@@ -180,6 +249,8 @@ foreach clock [dict keys $chains_of] {
     }
     set previous [port_net $block $scan_in]
     set links 0
+    set crossings 0
+    set previous_clock ""
     foreach inst $ordered {
       if { $inst == $tail && $links % 2 } {
         set flip [odb::dbInst_create $block $inverter "scan_polarity_$chain_index"]
@@ -190,6 +261,11 @@ foreach clock [dict keys $chains_of] {
         $flip setLocation $x $y
         $flip setPlacementStatus PLACED
       }
+      set clock_net [[$inst findITerm CLK] getNet]
+      if { $previous_clock != "" && $clock_net != $previous_clock } {
+        incr crossings
+      }
+      set previous_clock $clock_net
       set shift_in [$inst findITerm SI]
       $shift_in disconnect
       $shift_in connect $previous
@@ -220,7 +296,8 @@ foreach clock [dict keys $chains_of] {
     foreach inst $ordered {
       puts $report "  [$inst getName]"
     }
-    utl::info FLW 935 "Chain $chain_index on $clock: $scan_in to $scan_out, $length flops."
+    utl::info FLW 935 "Chain $chain_index on $clock: $scan_in to $scan_out, $length flops,\
+      $crossings links between clock nets."
     incr chain_index
   }
 }
