@@ -88,21 +88,15 @@ export SCAN_CHAINS = core_clk:scan_in[0]:scan_out[0] core_clk:scan_in[1]:scan_ou
                      core_clk:scan_in[2]:scan_out[2] core_clk:scan_in[3]:scan_out[3]
 
 # Clock tree and repair
-# ps; the block loses a few ps of hold inside the top
-export HOLD_SLACK_MARGIN      = 15
+# ps, beyond the constraints' 10 ps of hold uncertainty: flat timing reads hold
+# inside a block 4 to 6 ps worse than the block alone. At 15, links between
+# flops on one leaf of the tree took 1,342 of route 3's 4,485 hold buffers.
+export HOLD_SLACK_MARGIN      = 8
 export SETUP_SLACK_MARGIN     = 0
 export SKIP_CTS_REPAIR_TIMING = 1
 export PRE_CTS_TCL            = $(AFT_FLOW)/scripts/pre_cts.tcl
 export POST_CTS_TCL           = $(AFT_FLOW)/scripts/post_cts.tcl
 export CTS_BUF_LIST           = BUFx12_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx4_ASAP7_75t_L
-
-# Global routing
-# Route 1 ended global routing with M3 at 72% and M2 at 57% of the capacity
-# that the platform's flat 0.25 leaves, and its detailed route left 38,162
-# markers after the first pass, most on M2 and M3 (run record "aft_slice
-# route 1"). The router gets less of M2 and M3 than the placer assumed.
-export PRE_GLOBAL_ROUTE_TCL  = $(AFT_FLOW)/scripts/grt_layers.tcl
-export GRT_LAYER_ADJUSTMENTS = M2:0.5 M3:0.4 M4:0.2 M5:0.2 M6:0.2
 
 # Final netlist
 export PRE_FINAL_REPORT_TCL = $(AFT_FLOW)/scripts/unique_names.tcl

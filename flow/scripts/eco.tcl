@@ -1,0 +1,132 @@
+# Timing ECO on a routed database
+# Reads 6_1_fill.odb of ECO_SOURCE (a results folder of a finished run),
+# times it on extracted parasitics at both corners, repairs setup and hold,
+# routes the changed nets again and writes 6_1_fill.odb, .sdc and 6_final.sdc
+# into this run's results, for the flow's final report and GDS.
+source $::env(SCRIPTS_DIR)/util.tcl
+source_env_var_if_exists PLATFORM_TCL
+source $::env(SCRIPTS_DIR)/read_liberty.tcl
+read_db $::env(ECO_SOURCE)/6_1_fill.odb
+source $::env(LAYER_PARASITICS_FILE)
+set ::clock_tree_built 1
+foreach sdc $::env(AFT_SDC_FILES) {
+  source $sdc
+}
+
+# Parasitics: the sign-off command's own when ECO_SPEF_DIR holds them, else
+# OpenRCX's, read for each corner
+proc read_parasitics { tag } {
+  if { [env_var_exists_and_non_empty ECO_SPEF_DIR] } {
+    foreach corner $::env(CORNERS) {
+      read_spef -corner $corner $::env(ECO_SPEF_DIR)/$corner.spef
+    }
+    return
+  }
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $::env(RCX_RULES)
+  write_spef $::env(RESULTS_DIR)/eco_$tag.spef
+  foreach corner $::env(CORNERS) {
+    read_spef -corner $corner $::env(RESULTS_DIR)/eco_$tag.spef
+  }
+}
+
+proc report_slack { tag } {
+  foreach corner $::env(CORNERS) {
+    set scene [sta::find_scene $corner]
+    set setup [sta::worst_slack_scene $scene max]
+    set hold [sta::worst_slack_scene $scene min]
+    utl::info FLW 971 [format "%s, %s: setup %.1f ps, hold %.1f ps" $tag $corner \
+      [expr { $setup * 1e12 }] [expr { $hold * 1e12 }]]
+  }
+  report_tns -digits 1
+  report_check_types -max_slew -max_capacitance -max_fanout -violators
+}
+
+read_parasitics before
+report_slack "before"
+report_checks -path_delay max -group_path_count 5 -digits 1 -format end
+report_checks -path_delay min -group_path_count 5 -digits 1 -format end
+
+# Cells as they stand, to tell the new and changed ones afterwards
+set block [ord::get_db_block]
+set before {}
+foreach inst [$block getInsts] {
+  dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
+}
+
+# Repair with the routed parasitics: only new and resized cells may move
+remove_fillers
+source $::env(FASTROUTE_TCL)
+source_env_var_if_exists PRE_GLOBAL_ROUTE_TCL
+global_route -start_incremental
+repair_design
+repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -sequence "sizeup,swap,buffer"
+repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
+
+set changed {}
+set locked {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if { [dict exists $before $name] && [lindex [dict get $before $name] 0] == [[$inst getMaster] getName] } {
+    if { [$inst getPlacementStatus] == "PLACED" } {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  } elseif { ![$inst isFixed] } {
+    lappend changed $inst
+  }
+}
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+
+# Wires of every net on a new, resized or moved cell go, so the router
+# reaches the new pins
+set nets {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if { [dict exists $before $name] } {
+    lassign [dict get $before $name] master location
+    if { $master == [[$inst getMaster] getName] && $location == [$inst getLocation] } {
+      continue
+    }
+  }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if { $net != "NULL" && ![$net isSpecial] } {
+      dict set nets [$net getName] $net
+    }
+  }
+}
+set destroyed 0
+dict for {name net} $nets {
+  set wire [$net getWire]
+  if { $wire != "NULL" } {
+    odb::dbWire_destroy $wire
+    incr destroyed
+  }
+}
+utl::info FLW 972 "[llength $changed] new or resized cells, [dict size $nets] nets touched,\
+  $destroyed wires removed."
+global_route -end_incremental
+global_connect
+
+set route_args [list -output_drc $::env(REPORTS_DIR)/6_0_eco_drc.rpt -verbose 1]
+if { [env_var_exists_and_non_empty DETAILED_ROUTE_END_ITERATION] } {
+  lappend route_args -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION)
+}
+detailed_route {*}$route_args
+check_antennas
+filler_placement $::env(FILL_CELLS)
+global_connect
+check_placement
+
+read_parasitics after
+report_slack "after"
+report_checks -path_delay max -group_path_count 5 -digits 1 -format end
+report_checks -path_delay min -group_path_count 5 -digits 1 -format end
+
+write_db $::env(RESULTS_DIR)/6_1_fill.odb
+write_sdc -no_timestamp $::env(RESULTS_DIR)/6_1_fill.sdc
+file copy -force $::env(RESULTS_DIR)/6_1_fill.sdc $::env(RESULTS_DIR)/6_final.sdc
