@@ -8,8 +8,11 @@ logs=build/signoff_logs
 mkdir -p "$logs"
 rm -f "$logs"/*.log "$logs"/*.rc
 
-slice=build/aft_slice/results/asap7/aft_slice/base
-top=build/aft_top/results/asap7/aft_top/base
+# The flow folders to judge: the make targets' own by default
+slice_work=${SLICE_WORK:-build/aft_slice}
+top_work=${TOP_WORK:-build/aft_top}
+slice=$slice_work/results/asap7/aft_slice/base
+top=$top_work/results/asap7/aft_top/base
 
 step() {
   local name=$1
@@ -21,8 +24,8 @@ step() {
 }
 
 # The sign-off command, the slice first: the top's check of its levels reads the slice's run
-step signoff-slice signoff run signoff/aft_slice.toml -j "$cores"
-step signoff-top signoff run signoff/aft_top.toml -j "$cores"
+step signoff-slice signoff run signoff/aft_slice.toml -j "$cores" -D work="$slice_work"
+step signoff-top signoff run signoff/aft_top.toml -j "$cores" -D work="$top_work" -D slice="$slice_work"
 
 # Own checks
 step scan-slice python3 scripts/scan/scan_shift.py aft_slice "$slice/6_final.odb"

@@ -18,7 +18,8 @@ package aft_model_pkg;
   typedef enum int {
     CPL_POP,
     CPL_EMPTY,
-    CPL_STALE
+    CPL_STALE,
+    CPL_RACE
   } completion_kind_e;
 
   function automatic int slot_of(bit [25:0] flow, bit [11:0] base, bit [11:0] mask);
@@ -666,7 +667,9 @@ package aft_model_pkg;
 
     // Completions
 
-    function completion_item complete(int port, bit allow_empty, bit optional);
+    // A racing completion is sent before its port's grant is seen. It pops
+    // that entry if the append came first, else it finds the list empty.
+    function completion_item complete(int port, bit allow_empty, bit optional, bit race = 1'b0);
       completion_item entry;
       entry = new();
       entry.id = next_completion_id++;
@@ -683,6 +686,9 @@ package aft_model_pkg;
         port_occ[port]--;
         dec_outstanding[entry.slot]++;
         sent_log[port].push_back(cycle);
+      end else if (race) begin
+        entry.kind = CPL_RACE;
+        entry.slot = -1;
       end else begin
         entry.kind = CPL_EMPTY;
         entry.slot = 0;
@@ -691,6 +697,21 @@ package aft_model_pkg;
       end
       outstanding.push_back(entry);
       return entry;
+    endfunction
+
+    // A racing completion that reports a decrement took its port's head entry
+    function bit race_pops(completion_item entry, int slot);
+      int port;
+      port = entry.port;
+      if (port_occ[port] == 0 || history[port % 4][(port_base[port] + port_head[port]) % 2048] != slot)
+        return 0;
+      entry.kind = CPL_POP;
+      entry.slot = slot;
+      port_head[port] = (port_head[port] + 1) % port_size[port];
+      port_occ[port]--;
+      dec_outstanding[slot]++;
+      sent_log[port].push_back(cycle);
+      return 1;
     endfunction
 
     function int available(int port);
@@ -751,6 +772,9 @@ package aft_model_pkg;
       end
       foreach (outstanding[i])
         if (found < 0 && outstanding[i].kind == CPL_POP && outstanding[i].slot == slot)
+          found = i;
+      foreach (outstanding[i])
+        if (found < 0 && outstanding[i].kind == CPL_RACE && race_pops(outstanding[i], slot))
           found = i;
       if (found < 0) begin
         fail($sformatf("credit report for slot %0d (queue %0d unpin %0d cause %02b) that no completion pops",

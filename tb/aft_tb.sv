@@ -21,6 +21,7 @@ module aft_tb;
     bit [63:0] data;
     bit allow_empty;
     bit optional;
+    bit race;
     int reset_epoch;
   } flit_entry_t;
 
@@ -349,7 +350,7 @@ module aft_tb;
     case (flit.data[63:62])
       2'b00: begin
         if (flit.data[8])
-          void'(model.complete(flit.data[7:0], flit.allow_empty, flit.optional));
+          void'(model.complete(flit.data[7:0], flit.allow_empty, flit.optional, flit.race));
         if (flit.data[24])
           void'(model.complete(flit.data[23:16], flit.allow_empty, flit.optional));
       end
@@ -415,11 +416,12 @@ module aft_tb;
     return data;
   endfunction
 
-  task automatic send_flit(bit [63:0] data, bit allow_empty = 1'b0, bit optional = 1'b0);
+  task automatic send_flit(bit [63:0] data, bit allow_empty = 1'b0, bit optional = 1'b0, bit race = 1'b0);
     flit_entry_t entry;
     entry.data = data;
     entry.allow_empty = allow_empty;
     entry.optional = optional;
+    entry.race = race;
     flit_q.push_back(entry);
   endtask
 
@@ -707,6 +709,7 @@ module aft_tb;
     int port1;
     flit.allow_empty = 1'b0;
     flit.optional = 1'b0;
+    flit.race = 1'b0;
     case (completion_mode)
       1, 3: begin
         port0 = pick_port(completion_ports, -1, -1);
@@ -1776,6 +1779,8 @@ module aft_tb;
       drain();
     end
 
+    buffer_lookups(seed % 4);
+
     // Sizes with every record's own bits, checked through the room threshold
     begin_case("every port of 16 entries takes one event at a time");
     for (int port = 0; port < 256; port++)
@@ -1845,6 +1850,48 @@ module aft_tb;
     end
     wait_requests();
     wait_quiet();
+    drain();
+  endtask
+
+  // Every ring of the slice starts on bank 0, so a round of one grant for
+  // each port loads a single bank with two appends a cycle, and the next
+  // round the next bank. Completions in every other round pop entries that
+  // still wait in the write buffer, while pauses and second grants to one port
+  // vary the buffer's fill pattern.
+  task automatic buffer_lookups(int s);
+    int order[$];
+    begin_case($sformatf("history write buffer of slice %0d: pops of entries still waiting", s));
+    for (int r = 0; r < 64; r++)
+      port_config(r * 4 + s, r * 32, 32);
+    config_sync();
+    completion_ports.delete();
+    for (int r = 0; r < 64; r++)
+      completion_ports.push_back(r * 4 + s);
+    // pops in odd rounds only, so that even rounds leave a deep backlog
+    for (int round = 0; round < 6; round++) begin
+      completion_mode = round % 2;
+      order.delete();
+      for (int r = 0; r < 64; r++)
+        order.push_back(r * 4 + s);
+      order.shuffle();
+      foreach (order[i]) begin
+        push(i % 2, std_request(free_slot((s + 1 + 2 * (i % 2)) % 4), order[i]));
+        if ($urandom_range(7) == 0) begin
+          push(i % 2, std_request(free_slot((s + 1 + 2 * (i % 2)) % 4), order[i]));
+          // the last append before a pause is then often on the next bank
+          if (i >= 24 && $urandom_range(2) == 0) begin
+            while (lane_q[0].size() > 0 || lane_q[1].size() > 0)
+              @(posedge core_clk);
+            cycles($urandom_range(1, 4));
+          end
+        end
+      end
+      while (lane_q[0].size() > 0 || lane_q[1].size() > 0)
+        @(posedge core_clk);
+      cycles($urandom_range(8));
+    end
+    completion_mode = 0;
+    wait_requests();
     drain();
   endtask
 
@@ -2023,6 +2070,75 @@ module aft_tb;
       wait_quiet();
       drain();
     end
+
+    // The completion leaves before its event's response is seen, at offsets
+    // in quarter cycles that move the pop over every cycle around the append,
+    // the one in which the new entry waits in the write buffer included.
+    begin_case("a completion racing the append of its port's only entry");
+    for (int s = 0; s < 4; s++) begin
+      p = ports_of_slice[s][4];
+      port_config(p, 1024 + 64 * s, 32);
+      config_sync();
+      for (int step = 0; step < 20; step++) begin
+        push(0, std_request(free_slot((s + 1) % 4), p), 3'b001, p, 1);
+        cycles(1 + step / 4);
+        #(core_period * (step % 4) / 4.0);
+        send_flit(completion_flit(p, 1'b1, 0, 1'b0), 1'b0, 1'b0, 1'b1);
+        wait_requests();
+        wait_reports();
+        if (model.available(p) > 0) begin
+          complete(p);
+          wait_reports();
+        end
+      end
+      port_config(p, 1024, 64);
+    end
+    config_sync();
+
+    pool_margin();
+  endtask
+
+  // A refused flow that reads one slot bank in every cycle keeps that bank's
+  // decrements from issuing, so completions at the full flit rate fill its
+  // queue up to the completion stop and beyond it with the pops still in
+  // flight. Pairs of decrements on another bank follow in the same stream and
+  // wait behind the first bank's at the deep end of the shared pool.
+  task automatic pool_margin();
+    int holder0;
+    int holder1;
+    holder0 = ports_of_slice[1][6];
+    holder1 = ports_of_slice[2][6];
+    slot_floor = 256;
+    for (int step = 0; step < 16; step++) begin
+      int other;
+      int blocked;
+      int lead;
+      other = step % 4;
+      lead = 8 + step / 4;
+      blocked = (other + 1 + lead % 3) % 4;
+      begin_case($sformatf("DR-13 margin: %0d pairs on held bank %0d, then bank %0d", lead, blocked, other));
+      queue_config(43, 4 * blocked, 0, 0);
+      config_sync();
+      for (int i = 0; i < lead; i++) begin
+        push(0, std_request(free_slot(0, blocked), holder0));
+        push(1, std_request(free_slot(0, blocked), holder1));
+      end
+      for (int i = 0; i < 4; i++) begin
+        push(0, std_request(free_slot(0, other), holder0));
+        push(1, std_request(free_slot(0, other), holder1));
+      end
+      wait_requests();
+      for (int i = 0; i < 60; i++) begin
+        req(0, 43, 4 * blocked, holder0, 3'b010, holder0, 0);
+        req(1, 43, 4 * blocked, holder1, 3'b010, holder1, 0);
+      end
+      cycles(20);
+      repeat (lead + 4)
+        complete_pair(holder0, holder1);
+      wait_requests();
+      wait_reports();
+    end
+    slot_floor = 0;
   endtask
 
   // Resets

@@ -98,5 +98,8 @@ export PRE_CTS_TCL            = $(AFT_FLOW)/scripts/pre_cts.tcl
 export POST_CTS_TCL           = $(AFT_FLOW)/scripts/post_cts.tcl
 export CTS_BUF_LIST           = BUFx12_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx4_ASAP7_75t_L
 
+# Global routing
+export PRE_GLOBAL_ROUTE_TCL = $(AFT_FLOW)/scripts/clock_ndr.tcl
+
 # Final netlist
 export PRE_FINAL_REPORT_TCL = $(AFT_FLOW)/scripts/unique_names.tcl
