@@ -51,7 +51,7 @@ top-redo-%: kit
 	$(call orfs,aft_top,$(TOP_CPUS),$(TOP_WORK)) do-$*
 
 # Timing ECO on a routed level, in a folder of its own beside the run:
-# $(call eco,LEVEL,CPUS,ECO_WORK,SOURCE_RESULTS). The final report and GDS
+# $(call eco,LEVEL,CPUS,ECO_WORK,SOURCE_RESULTS,SDC). The final report and GDS
 # follow from the ECO's database; the synthesis netlist and scan records are
 # carried over for the checks that read them.
 define eco
@@ -59,18 +59,19 @@ mkdir -p $(3)/results/asap7/$(1)/base
 for file in 1_2_yosys.v 1_synth.sdc scan_chains.txt clock_period.txt mem.json; do \
 	if [ -f $(4)/$$file ]; then cp $(4)/$$file $(3)/results/asap7/$(1)/base/; fi; \
 done
-$(call orfs,$(1),$(2),$(3)) run ECO_SOURCE=$(4) RUN_SCRIPT=$(AFT_ROOT)/flow/scripts/eco.tcl \
-	RUN_LOG_NAME_STEM=6_0_eco
+$(call orfs,$(1),$(2),$(3)) run ECO_SOURCE=$(4) ECO_SDC_FILES=$(5) \
+	RUN_SCRIPT=$(AFT_ROOT)/flow/scripts/eco.tcl RUN_LOG_NAME_STEM=6_0_eco
 $(call orfs,$(1),$(2),$(3)) do-6_report do-gds
 endef
 
 SLICE_ECO_WORK ?= $(SLICE_WORK)_eco
 TOP_ECO_WORK   ?= $(TOP_WORK)_eco
+# The ECO repairs in the functional mode of sign-off; scan shift runs at 10 ns.
 slice-eco: kit
-	$(call eco,aft_slice,$(SLICE_CPUS),$(SLICE_ECO_WORK),$(SLICE_RESULTS))
+	$(call eco,aft_slice,$(SLICE_CPUS),$(SLICE_ECO_WORK),$(SLICE_RESULTS),$(AFT_ROOT)/constraints/aft_slice_func.sdc)
 
 top-eco: kit
-	$(call eco,aft_top,$(TOP_CPUS),$(TOP_ECO_WORK),$(TOP_RESULTS))
+	$(call eco,aft_top,$(TOP_CPUS),$(TOP_ECO_WORK),$(TOP_RESULTS),$(AFT_ROOT)/constraints/aft_top_func.sdc)
 
 # Views of the placed slice for the top, one corner a session. This and the
 # report targets read what the stage targets left, and rebuild nothing.

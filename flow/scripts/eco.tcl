@@ -8,8 +8,15 @@ source_env_var_if_exists PLATFORM_TCL
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
 read_db $::env(ECO_SOURCE)/6_1_fill.odb
 source $::env(LAYER_PARASITICS_FILE)
+# ECO_SDC_FILES gives the sign-off mode to repair in; the flow's own mode
+# also times the scan inputs at the functional period, which sign-off
+# leaves to the shift mode at 10 ns.
 set ::clock_tree_built 1
-foreach sdc $::env(AFT_SDC_FILES) {
+set eco_sdc_files $::env(AFT_SDC_FILES)
+if { [env_var_exists_and_non_empty ECO_SDC_FILES] } {
+  set eco_sdc_files $::env(ECO_SDC_FILES)
+}
+foreach sdc $eco_sdc_files {
   source $sdc
 }
 
