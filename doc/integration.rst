@@ -1,7 +1,7 @@
 Integration notes
 =================
 
-``aft_top`` is a hard macro of 508.302 x 254.07 um with its long side north. It talks to the scheduler and the mesh stop across its north edge and takes its core clock, core reset and test ports at the middle of its south edge. These notes give what the chip's top-level team needs to place it, feed it and time it. Its behaviour at the ports is specified in *Interface of the atomic flow tracker*, and its design in *Design of the atomic flow tracker*.
+``aft_top`` is a hard macro of 508.302 x 254.07 um with its long side north. It talks to the scheduler and the mesh stop across its north edge and takes its core clock, core reset and its own test ports at the middle of its south edge. Each slice's scan inputs and outputs stand on the south edge straight under that slice. These notes give what the chip's top-level team needs to place it, feed it and time it. Its behaviour at the ports is specified in *Interface of the atomic flow tracker*, and its design in *Design of the atomic flow tracker*.
 
 Delivered views
 ---------------
@@ -43,7 +43,7 @@ order  pins                                                                     
 8      ``mesh_clk``, ``mesh_rst_n``                                                  2
 =====  ============================================================================  ====
 
-The request pins take roughly the west third of the edge and the mesh pins the east quarter. ``core_clk``, ``core_rst_n``, ``scan_en``, ``test_mode``, ``scan_in[19:0]`` and ``scan_out[19:0]`` sit at the middle of the south edge. The chip should route no signal across the block, since M1 to M7 belong to the block and M8 and M9 carry its grid.
+The request pins take roughly the west third of the edge and the mesh pins the east quarter. ``core_clk``, ``core_rst_n``, ``scan_en``, ``test_mode``, ``scan_in[19:16]`` and ``scan_out[19:16]`` sit at the middle of the south edge, and each slice's four scan inputs and outputs (``scan_in[4k+3:4k]`` and ``scan_out[4k+3:4k]`` for slice k) under that slice, as ``flow/aft_top/pins_south.txt`` gives them. The chip should route no signal across the block, since M1 to M7 belong to the block and M8 and M9 carry its grid.
 
 Clocks and resets
 -----------------
@@ -115,12 +115,12 @@ The chains end at the block's pins with no lock-up latch. A chip that joins a me
 =========  =============  ==========  ==============
 chains     level          clock       flops
 =========  =============  ==========  ==============
-0 to 15    four a slice   core_clk    1,939 or 1,940
-16 to 18   top            core_clk    1,575 or 1,576
-19         top            mesh_clk    736
+0 to 15    four a slice   core_clk    1,936 to 1,943
+16 to 18   top            core_clk    1,469 to 1,664
+19         top            mesh_clk    737
 =========  =============  ==========  ==============
 
-The longest chain shifts in 17.6 us at 100 MHz. The 22 flops of the reset and crossing synchronizers are on no chain.
+The chains are stitched after placement, one clock branch after another, so their lengths come from the layout (slice route 3 and top route 3 of the run records). The longest chain shifts in 19.4 us at 100 MHz. The 22 flops of the reset and crossing synchronizers are on no chain.
 
 Technology set-up
 -----------------

@@ -8,7 +8,7 @@ All times are in cycles of ``core_clk`` (1.25 ns) unless a mesh cycle (``mesh_cl
 Ports of aft_top
 ----------------
 
-Every interface port sits on the north edge, west to east in the order of this table. The pin list ``flow/aft_top/pins.txt`` gives the order bit by bit. ``core_clk``, ``core_rst_n`` and the test ports sit at the middle of the south edge.
+Every interface port sits on the north edge, west to east in the order of this table. The pin list ``flow/aft_top/pins.txt`` gives the order bit by bit. ``core_clk``, ``core_rst_n`` and the test ports sit on the south edge, the slices' scan ports under their slices and the rest at the middle.
 
 =====================  ===  =====  =========  ===========================================
 port                   dir  width  clock      description

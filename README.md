@@ -15,7 +15,7 @@ The design is **not signed off**. The RTL is frozen at commit 7ff08cc (one later
 | single-slice requests per cycle | at least 1.0 | 1.0000 | bench `test=single_slice`, commit 1833966 |
 | single-slice completions per cycle | at least 1.0 | 1.0000 | bench `test=single_slice`, commit 1833966 |
 | decision latency, no contention | at most 9 cycles | 8 | bench `test=workload`, commit 1833966 |
-| mutants caught (all, control) | 85%, 70% | top: both bars met (CI, commit 30dd2c7); slice: 26 of 30 and 19 of 20 | slice: `--only mutants` on the bench of commit bdee7de |
+| mutants caught (all, control) | 85%, 70% | top: both bars met (CI, commit 30dd2c7); slice: 29 of 30 and 19 of 20 | slice: `--only mutants` on the bench of commit 6ed2be4 |
 | line and branch coverage | 90% | met | whole sign-off run of the slice, commit fa9c420 |
 | gate-level simulation of the synthesized netlists | every bench run passes | 12 of 12 at both levels with the scan pins tied (commits 6e2e2dc, 24fa12c); the routed netlists are still to come | `--only gatesim` on fresh syntheses |
 | slice timing at SS | 0 | -1.5 ps at global route (flow's estimate), not routed | runs table, slice routes 1 and 2 |
