@@ -54,6 +54,8 @@ proc distance { inst point } {
   return [expr { abs($x - [lindex $point 0]) + abs($y - [lindex $point 1]) }]
 }
 
+source [file join [file dirname [info script]] scan_ties.tcl]
+
 # Scan flop that drives a net through buffers and inverters, or NULL
 proc chain_tail { net } {
   while { $net != "NULL" } {
@@ -127,6 +129,7 @@ puts $report "# chain clock scan_in scan_out length; then its flops from scan_in
 set inverter [$db findMaster INVx2_ASAP7_75t_$vt_tag]
 set buffer [$db findMaster BUFx2_ASAP7_75t_$vt_tag]
 set chain_index 0
+set ties 0
 
 foreach clock [dict keys $chains_of] {
   set chains [dict get $chains_of $clock]
@@ -267,7 +270,9 @@ foreach clock [dict keys $chains_of] {
       }
       set previous_clock $clock_net
       set shift_in [$inst findITerm SI]
+      set old [$shift_in getNet]
       $shift_in disconnect
+      incr ties [drop_idle_tie $old]
       $shift_in connect $previous
       set previous [[$inst findITerm QN] getNet]
       if { $previous == "NULL" } {
@@ -302,6 +307,7 @@ foreach clock [dict keys $chains_of] {
   }
 }
 close $report
+utl::info FLW 936 "$ties tie cells of the synthesized SI pins removed."
 
 # Supplies of the cells that placement and this stitch added
 global_connect
