@@ -93,6 +93,9 @@ def check_utilization(report, level, block, dbu):
     cells = macros = blocks = 0.0
     for inst in block.getInsts():
         master = inst.getMaster()
+        # Fill and decap cells of a routed database only take up the rows' gaps.
+        if master.getType() == "CORE_SPACER" or re.match(r"(FILLER|DECAP)", master.getName()):
+            continue
         area = um(master.getWidth(), dbu) * um(master.getHeight(), dbu)
         if level == "aft_top" and master.getName() == "aft_slice":
             blocks += area
@@ -375,6 +378,32 @@ def clock_root(net, cache):
     return root
 
 
+def chain_step(net):
+    """The next stage that a chain net reaches through buffers and inverters: a scan flop's SI,
+    a slice's scan input or a scan output port. A flop's QN may also feed logic, and a hold buffer may
+    sit on either branch, so every buffered branch is searched."""
+    queue, seen = [net], set()
+    while queue:
+        net = queue.pop(0)
+        if net is None or net.getId() in seen:
+            continue
+        seen.add(net.getId())
+        ends = [b.getName() for b in net.getBTerms()
+                if b.getIoType() == "OUTPUT" and b.getName().startswith("scan_out")]
+        if ends:
+            return ("port", ends[0])
+        for iterm in net.getITerms():
+            inst, mterm = iterm.getInst(), iterm.getMTerm().getName()
+            if is_scan_flop(inst.getMaster()) and mterm == "SI":
+                return ("flop", inst)
+            if inst.getMaster().isBlock() and mterm.startswith("scan_in["):
+                return ("block", (inst, mterm[len("scan_in["):-1]))
+        for iterm in net.getITerms():
+            if iterm.isInputSignal() and single_path_cell(iterm.getInst().getMaster()):
+                queue.append([i for i in iterm.getInst().getITerms() if i.isOutputSignal()][0].getNet())
+    return None
+
+
 def trace_chain(block, start):
     """Flops and pass-through instances from a scan_in port to the port that ends the chain."""
     flops, through = [], []
@@ -382,29 +411,19 @@ def trace_chain(block, start):
     visited = set()
     while net is not None and net.getId() not in visited:
         visited.add(net.getId())
-        ends = [b.getName() for b in net.getBTerms() if b.getIoType() == "OUTPUT"]
-        if ends:
-            return flops, through, ends[0]
-        step = None
-        for iterm in net.getITerms():
-            inst, mterm = iterm.getInst(), iterm.getMTerm().getName()
-            master = inst.getMaster()
-            if is_scan_flop(master) and mterm == "SI":
-                flops.append(inst)
-                step = inst.findITerm("QN") or inst.findITerm("Q")
-                break
-            if master.isBlock() and mterm.startswith("scan_in["):
-                index = mterm[len("scan_in["):-1]
-                through.append((inst.getName(), index))
-                step = inst.findITerm(f"scan_out[{index}]")
-                break
-        if step is None:
-            for iterm in net.getITerms():
-                if iterm.isInputSignal() and single_path_cell(iterm.getInst().getMaster()):
-                    step = [i for i in iterm.getInst().getITerms() if i.isOutputSignal()][0]
-                    break
-        if step is None:
+        found = chain_step(net)
+        if found is None:
             return flops, through, None
+        kind, value = found
+        if kind == "port":
+            return flops, through, value
+        if kind == "flop":
+            flops.append(value)
+            step = value.findITerm("QN") or value.findITerm("Q")
+        else:
+            inst, index = value
+            through.append((inst.getName(), index))
+            step = inst.findITerm(f"scan_out[{index}]")
         net = step.getNet()
     return flops, through, None
 
