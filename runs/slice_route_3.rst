@@ -54,3 +54,52 @@ Unloaded tie cells
 ------------------
 
 Counting the cells after the tree showed 15,625 TIELO cells with no load. Since commit 6e2e2dc synthesis ties SE and SI low, so that its netlist simulates, and the floorplan's SE join and the stitch took those loads away without removing the ties. They take about 3% of the core's sites and every one has a pin to avoid, but no wire. Commit 2cbdb95 removes each tie with its last load; this run still carries them.
+
+The later passes converged: 5,542 markers after the second, 4,932 after the third, then 158, 16, 2, 2 and none after the eighth. Detailed routing took 1 h 43 min on eight threads and peaked at 25 GB::
+
+  [INFO DRT-0195] Start 7th stubborn tiles iteration.
+  [INFO DRT-0199]   Number of violations = 0.
+
+Fill, the final report and the GDS followed (``make slice-redo-finish slice-redo-gds``), and the views for the top were written from the routed database, one corner a session (``make slice-abstract``). The picture ``aft_slice_route.png`` is the flow's final image of this run.
+
+Sign-off
+--------
+
+The whole sign-off run on the routed database (``signoff run signoff/aft_slice.toml -D work=build/aft_slice_r3 --record``, 51 minutes on four cores) passed every check except four. Equivalence, LVS (by tracing, as the kit has no deck), DRC on its sampled windows, antenna, IR drop, the crossings, gate-level simulation of the routed netlist, coverage and the mutants (29 of 30) all passed. Those that failed stood only on pending rows written before a routed slice existed. The four open ones:
+
+==========  =================================================================================
+check       finding
+==========  =================================================================================
+slack       setup -50.5 ps at SS (285 endpoints, 5.6 ns in all), the port records' tail selects; hold -3.2 ps, ``scan_in[0]`` into an SI pin
+electrical  four pins over 0.32 ns of slew by at most 3.1 ps; ``scan_in[0]`` meets the first flop of chain 0 with no buffer
+clocks      clock slew up to 83 ps at TT against 60 ps, at 171 clock pins behind the port records' clock gates
+structure   ``test_mode`` is not read inside the slice; it is now listed under ``[[allow]]`` with its reason
+==========  =================================================================================
+
+::
+
+  fail setup/func/SS: -0.050493 ns (at least 0), append1_record[0]$_DFF_P_/QN to u_port_records/stage1_tail[7]$_DFF_P_/D; 285 of 16903 endpoints miss, by 5.598 ns in all
+  fail slew/func/TT: 83.25 ps (at most 60), u_port_records/gen_record[36].record_last[9]$_DFF_P_/CLK; 171 of 7757 pins over
+
+The flow's own figure at global route was +0.3 ps; extraction moved the slow corner by 50 ps on the record selects, whose nets cross the port-record area that global routing found crowded.
+
+ECO
+---
+
+The ECO stage (``make slice-eco ECO_SPEF_DIR=build/signoff/aft_slice/parasitics``) read sign-off's own parasitics and timed the database exactly as sign-off had (-50.5 ps, 5.598 ns). Setup repair with a 5 ps margin resized 151 cells (102 of them to LVT) and ended at +5.0 ps in its own timing; hold repair added 41 buffers. Its detailed route, however, started over on the whole slice rather than on the 483 touched nets, and at 26 GB beside the top's own detailed route it left the machine with 2 GB free, so we stopped it. No repaired database exists yet.
+
+=======================  ===========  ==========  ============  ==============
+figure                   clock tree   global      detailed      sign-off
+=======================  ===========  ==========  ============  ==============
+setup WNS at SS (ps)     -0.15        +0.3        \-            -50.5
+hold WNS (ps)            +8.0 [1]     \-          \-            -3.2
+hold buffers             2,142        2,261       2,261         \-
+cells                    86,453       86,620      86,620 [2]    \-
+cell area (um2)          9,604        9,621       9,621         9,516
+utilization              54.1%        54.2%       54.2% [3]     \-
+router markers           \-           \-          0             DRC passed
+=======================  ===========  ==========  ============  ==============
+
+[1] The flow's hold repair works up to its 8 ps margin. [2] 15,625 of them are the unloaded ties. [3] ``scripts/check_floorplan.py`` on the routed database, fill and decaps left out.
+
+Not checked here: the top with these views (see the top's record of the same session).

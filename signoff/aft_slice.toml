@@ -44,3 +44,10 @@ hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and the chains are stitched by location after global placement"
+
+# The slice keeps the top's test_mode port so that every level has the same
+# test interface; its clock gates and scan flops need scan_en alone.
+[[allow]]
+what = "unread_input"
+names = ["test_mode"]
+reason = "test_mode is part of the slice's test interface but has no use inside the slice, whose clock gates and scan flops take scan_en alone"
