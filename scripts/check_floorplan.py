@@ -260,13 +260,23 @@ def check_pins(report, level, block, dbu):
         wanted = "south" if any(pattern.match(name) for pattern in south_names) else "north"
         if edge != wanted:
             wrong.append(f"{name} on {edge}, not {wanted}")
-        elif wanted == "south" and not middle_low <= (box.xMin() + box.xMax()) / 2 <= middle_high:
-            off_middle.append(name)
+        elif wanted == "south":
+            x = (box.xMin() + box.xMax()) / 2
+            low, high = middle_low, middle_high
+            # At the top, each slice's scan ports stand under that slice instead.
+            scan = re.fullmatch(r"scan_(in|out)\[(\d+)\]", name)
+            if level == "aft_top" and scan and int(scan.group(2)) < 16:
+                owner = block.findInst(f"u_slice{int(scan.group(2)) // 4}")
+                if owner is not None:
+                    low, high = owner.getBBox().xMin(), owner.getBBox().xMax()
+            if not low <= x <= high:
+                off_middle.append(name)
     report.item(not unplaced and not wrong, "pin_sides",
                 f"{count} signal pins: {LEVELS[level]['south_text']} south, the rest north" +
                 (f"; not placed: {', '.join(unplaced[:4])}" if unplaced else "") +
                 (f"; {len(wrong)} wrong, e.g. {', '.join(wrong[:4])}" if wrong else ""))
     report.item(not off_middle, "pin_middle", "south pins within the middle third of the edge" +
+                (", the slices' scan ports under their slices" if level == "aft_top" else "") +
                 (f"; outside: {', '.join(off_middle[:4])}" if off_middle else ""))
 
 

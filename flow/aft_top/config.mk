@@ -34,6 +34,8 @@ export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeram7_256x32.lef $(SLICE_VIEWS)/
 export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram7_256x32.lib \
                          $(PLATFORM_DIR)/lib/NLDM/fakeregfile_128x64.lib
 export GDS_ALLOW_EMPTY = fake.*
+# The routed slice's layout, merged into the top's GDS
+export ADDITIONAL_GDS  = $(SLICE_VIEWS)/6_final.gds
 export SRAM_MASTERS    = fakeram7_256x32
 
 # Corners: synthesis at the slow one, repair at both

@@ -55,8 +55,10 @@ def netlist_of(source, folder):
         raise Failure(f"{source} is neither a database (.odb) nor a netlist (.v)")
     if shutil.which("openroad") is None:
         raise Failure("openroad is not installed")
-    netlist = folder / f"{source.parent.name}_{source.stem}.v"
-    script = folder / f"write_{source.stem}.tcl"
+    # Named by design and stage: a top and its slice may both come from base/6_final.odb.
+    tag = f"{source.parent.parent.name}_{source.parent.name}_{source.stem}"
+    netlist = folder / f"{tag}.v"
+    script = folder / f"write_{tag}.tcl"
     script.write_text(f"read_db {{{source}}}\nwrite_verilog {{{netlist}}}\nexit\n")
     netlist.unlink(missing_ok=True)
     try:
