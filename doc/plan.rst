@@ -250,14 +250,14 @@ chains       level             clock         flops
 
 A slice holds 7,757 scan flops and 341 clock gates, and the top 5,462 scan flops and 16 clock gates.
 
-The chain numbering on ``scan_in`` and ``scan_out`` is given in the interface, section "Ports of aft_top". Each slice brings its four chains to its ``scan_in[3:0]`` and ``scan_out[3:0]`` on its south edge, and the top wires them to its ports at the middle of its south edge. In the ``shift`` mode, ``scan_en`` and ``test_mode`` are held at 1 by case analysis, the clock gates pass the clock because their test enable is ``scan_en``, and both clocks run at 100 MHz. The longest chain, 1,940 flops, shifts in 19.4 us.
+The chain numbering on ``scan_in`` and ``scan_out`` is given in the interface, section "Ports of aft_top". Each slice brings its four chains to its ``scan_in[3:0]`` and ``scan_out[3:0]`` on its south edge, and the top wires them to its own ports straight below, on its south edge under each slice. The ports stood at the middle of the edge until the top's first clock tree, where the east slice's scan inputs missed setup by 44.8 ps over 190 um of wire under M7 (run record "aft_top route 3"). In the ``shift`` mode, ``scan_en`` and ``test_mode`` are held at 1 by case analysis, the clock gates pass the clock because their test enable is ``scan_en``, and both clocks run at 100 MHz. The longest chain, 1,943 flops in slice route 3, shifts in 19.4 us.
 
 Floorplan
 ---------
 
 The top is a 2:1 rectangle of 508.302 x 254.07 um with its long side north. The four slices stand in one row along the south, 11.88 um apart and centred. Their south edges are at y = 4.32 um, which leaves 3.24 um inside the core for the top's wires to their clock and test pins, and their north edges at y = 194.94 um. The strip of about 59 um above them holds the top's logic and its two macros. The channels between the slices carry only wires, the clock trunk and its buffers.
 
-The scheduler and mesh pins are on the north edge on M7, in the order of the pin list (``flow/aft_top/pins.txt``), and the strip follows the same order so that each unit sits under its pins. ``core_clk``, ``core_rst_n`` and the test ports are at the middle of the south edge.
+The scheduler and mesh pins are on the north edge on M7, in the order of the pin list (``flow/aft_top/pins.txt``), and the strip follows the same order so that each unit sits under its pins. ``core_clk``, ``core_rst_n``, ``scan_en``, ``test_mode`` and the top's own four chain ends are at the middle of the south edge, and each slice's chain ends under that slice.
 
 .. list-table::
    :header-rows: 1
@@ -284,7 +284,7 @@ The scheduler and mesh pins are on the north edge on M7, in the order of the pin
 
 The two configuration macros stand against the north edge at the west end, on either side of a logic channel of 13.5 um, with their pin edges facing it (the west one mirrored). The far trips run from the west request logic to ``u_slice3`` and back, about 400 um each way. The room register sits at the centre, so the outer slices' room pins are about 190 um from it.
 
-Each slice is 117.342 x 190.62 um. Its eight macros sit against its south edge in two groups, the slot table banks in the west and the history banks in the east. Each group is two columns of two macros. The macros have their pins on their west edge. The west column of a group is mirrored, and the pins of both columns face a logic channel of about 10 um between them. The bank address, mask and write data registers and the read data capture sit in that channel, where a bank's read data reaches the decision logic over a short wire. ``clk`` is at the middle of the south edge, between the groups, with ``scan_en``, ``test_mode``, ``scan_in`` and ``scan_out`` beside it, facing the top's test pins at the middle of its own south edge. The decision loop, the port records, the write buffer and the queues fill the band between the macros and the north edge.
+Each slice is 117.342 x 190.62 um. Its eight macros sit against its south edge in two groups, the slot table banks in the west and the history banks in the east. Each group is two columns of two macros. The macros have their pins on their west edge. The west column of a group is mirrored, and the pins of both columns face a logic channel of about 10 um between them. The bank address, mask and write data registers and the read data capture sit in that channel, where a bank's read data reaches the decision logic over a short wire. ``clk`` is at the middle of the south edge, between the groups, with ``scan_en``, ``test_mode``, ``scan_in`` and ``scan_out`` beside it, facing the top's ports for its chains on the top's south edge. The decision loop, the port records, the write buffer and the queues fill the band between the macros and the north edge.
 
 The slice's other 543 pins, its signal pins and ``rst_n``, are on its north edge, grouped by the top units that they face. On M5, at one pin every third track (0.144 um), they take about 78 um of the 117 um edge. The 256-bit ``room_in`` bus is the largest group, and ``rst_n`` sits with the configuration group.
 

@@ -13,6 +13,9 @@ route 1  aft_slice  9c0423a  clock tree        +0.35     0         +14.4      \-
 route 1  aft_slice  9c0423a  global route      -1.5      \-        +15.0      0         \-   61.1%        76,585
 route 1  aft_slice  9c0423a  detail route [3]  \-        \-        \-         \-        38k  61.1%        76,585
 route 2  aft_slice  7ff08cc  clock tree [4]    +0.90     0         +14.7      \-        \-   53.1%        74,128
+route 3  aft_slice  68f3eeb  clock tree        -0.15     \-        +8.0       \-        \-   54.1%        86,453
+route 3  aft_slice  6ed2be4  global route      +0.3      \-        \-         0         \-   54.2%        86,620
+route 3  aft_slice  6ed2be4  GDS [6]           -50.5     -5.6      -3.2       \-        0    54.2%        86,620
 place 1  aft_top    4ce64ff  detailed place    -198      -1.0      +17.9      0.5% [1]  \-   75.6% [2]    60,423
 place 2  aft_top    9c0423a  detailed place    -200      -0.37     \-         \-        \-   74.8% [2]    49,888
 place 3  aft_top    f9720be  detailed place    -172      -0.32     \-         \-        \-   \-           \-
@@ -22,8 +25,13 @@ cts 1    aft_top    1833966  clock tree [5]    -44.8     \-        -635       \-
 cts 2    aft_top    2ba7b5b  clock tree        -44.8     \-        +15.0      \-        \-   \-           61,842
 cts 2    aft_top    2ba7b5b  global route      -68.9     -19.9     +15.0      0         \-   \-           \-
 place 6  aft_top    6e2e2dc  detailed place    -12.2     -0.20     +22.2      \-        \-   76.0% [2]    59,482
+route 3  aft_top    b5a87e3  clock tree        -14.2     \-        -83.3      \-        \-   \-           \-
+route 3  aft_top    b5a87e3  global route      -91.9     -1.4      -18.1      0         \-   \-           \-
+route 3  aft_top    b5a87e3  GDS [6]           -40.2     \-        -60.8      \-        0    76.6% [2]    \-
 =======  =========  =======  ================  ========  ========  =========  ========  ===  ===========  ======
 
 [1] Tiles at 1.16 in the top 0.5%; the 63% that read as overflowed lie over the slices, which block M2 to M6. [2] The slices count as macros. The top's figures are in the functional mode's constraints (``constraints/aft_top_func.sdc``), read on the database of ``make top-place``. Place 1 used the slice views of an earlier slice placement, places 2 to 5 those of slice route 1's clock tree. [3] Stopped in the second of the router's passes, 2 h 5 min in. The DRC count is the router's own after its first pass (38,162 markers). [4] The frozen outline, 117.342 x 190.62 um. Stopped after the clock tree to free the cores for CI. [5] Stopped in hold repair, which read the tree's latency as a hold miss at every SE pin. Place 6 is in the flow's own constraints (``aft_top_place.txt``), in the frozen outline.
 
-Records: ``slice_place_1.rst``, ``slice_place_2.rst``, ``slice_route_1.rst`` (routes 1 and 2), ``top_place_1.rst``, ``top_place_2.rst``. The pictures ``aft_slice_place.png`` and ``aft_top_place.png`` are written by ``make slice-report`` and ``make top-report`` (placement with the congestion map) and reduced with ImageMagick (``convert -resize 480x -colors 48``) before they are committed. The report excerpts ``aft_slice_place.txt`` and ``aft_top_place.txt`` are written by the same targets.
+[6] Timing from the whole sign-off run on the routed database (functional mode, SS); the DRC column is the detailed router's final count. Route 3's flow figures at the top are in the flow's own constraints, which time the scan inputs at the functional period.
+
+Records: ``slice_route_3.rst``, ``top_route_3.rst``, ``slice_place_1.rst``, ``slice_place_2.rst``, ``slice_route_1.rst`` (routes 1 and 2), ``top_place_1.rst``, ``top_place_2.rst``. The pictures ``aft_slice_route.png`` and ``aft_top_route.png`` are the flow's final images of the routed levels. ``aft_slice_place.png`` and ``aft_top_place.png`` are written by ``make slice-report`` and ``make top-report`` (placement with the congestion map) and reduced with ImageMagick (``convert -resize 480x -colors 48``) before they are committed. The report excerpts ``aft_slice_place.txt`` and ``aft_top_place.txt`` are written by the same targets.

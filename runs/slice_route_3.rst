@@ -86,7 +86,7 @@ The flow's own figure at global route was +0.3 ps; extraction moved the slow cor
 ECO
 ---
 
-The ECO stage (``make slice-eco ECO_SPEF_DIR=build/signoff/aft_slice/parasitics``) read sign-off's own parasitics and timed the database exactly as sign-off had (-50.5 ps, 5.598 ns). Setup repair with a 5 ps margin resized 151 cells (102 of them to LVT) and ended at +5.0 ps in its own timing; hold repair added 41 buffers. Its detailed route, however, started over on the whole slice rather than on the 483 touched nets, and at 26 GB beside the top's own detailed route it left the machine with 2 GB free, so we stopped it. No repaired database exists yet.
+The ECO stage (``make slice-eco ECO_SPEF_DIR=build/signoff/aft_slice/parasitics``) read sign-off's own parasitics and timed the database exactly as sign-off had (-50.5 ps, 5.598 ns). Setup repair with a 5 ps margin resized 151 cells (102 of them to LVT) and ended at +5.0 ps in its own timing; hold repair added 41 buffers. Its detailed route, however, started over on the whole slice rather than on the 483 touched nets, and at 26 GB beside the top's own detailed route it left the machine with 2 GB free, so we stopped it. A second run of the stage, started once the top's detailed route had ended, routed the 483 nets again from scratch over the whole slice and was down to 11 markers after its fifth pass when the kernel's out-of-memory killer ended it at 25 GB, beside the top's sign-off run and a flat timing run of both levels. No repaired database exists yet. The stage needs a detailed route confined to the touched nets, or the machine to itself.
 
 =======================  ===========  ==========  ============  ==============
 figure                   clock tree   global      detailed      sign-off
