@@ -60,6 +60,8 @@ crossings   the mesh crossing had no ``[[crossing]]`` entries; its synchronisers
   fail hold/func/SS: -0.060843 ns (at least 0), u_slice0/room_out[44] to u_crossbar/room_in[176]$_SDFF_PN0_/D; 44 of 12625 endpoints miss, by 0.837 ns in all
   fail drop/VSS: 25.662 % (at most 2), 180 mV at u_cfg_lookup.g_ram[0].u_ram/u_macro (5.26, 231.792)
 
+With the two entries added, a partial run (``--only structure,crossings --out build/signoff/top_r3_settings``) passes both checks on the same database; only their pending rows failed, and those are removed.
+
 The hold misses are the latency that the note on views from a clock-tree database warns of: the top was balanced to slice route 2's tree, and the routed slice's clock reaches its outputs later. The drop sits on the SRAM at the west edge, far from the feed points, and points at its connection to the grid rather than at the grid as a whole. Neither was looked into further in this session.
 
 Flat timing
