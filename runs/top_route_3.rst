@@ -41,7 +41,7 @@ Fill, the final report and the GDS followed. The first GDS merge stopped on an e
 Sign-off
 --------
 
-The whole sign-off run (``signoff run signoff/aft_top.toml -D work=build/aft_top_r3 -D slice=build/aft_slice_r3 --record``) timed the routed top against the views of the routed slice, which the top's tree was not balanced to. It found these open (the checks that failed only on pending rows written before a routed top existed are left out):
+The whole sign-off run (``signoff run signoff/aft_top.toml -D work=build/aft_top_r3 -D slice=build/aft_slice_r3 --record``) timed the routed top against the views of the routed slice, which the top's tree was not balanced to. By the end of the session it had judged every check but drc, mutants, levels and goals, which were still running when the session stopped and are not judged in this record. Equivalence with the synthesized netlist and with the RTL, LVS by tracing, macros, grid, routing, antenna, power, parasitics, corners, the constraints' checks, gate-level simulation of the routed netlist, bench and coverage passed; where they failed, it was only on pending rows written before a routed top existed, which are removed. It found these open:
 
 ==========  ================================================================================================
 check       finding
@@ -83,4 +83,4 @@ Setup inside the slices in context is 11 ps worse than the slice alone (-61.1 ag
 Own checks
 ----------
 
-On the routed databases of slice route 3 and top route 3: the scan shift simulation passes all 20 chains through the routed slices, the SLVT listing finds none in either netlist or database, the north pin order matches the pin list, the floorplan check passes both levels (slice 54.2% utilized, top 2.001:1 with 11.83 um channels), and the four-state simulation passes. The IR sum waits for the top's report.
+On the routed databases of slice route 3 and top route 3: the scan shift simulation passes all 20 chains through the routed slices, the SLVT listing finds none in either netlist or database, the north pin order matches the pin list, the floorplan check passes both levels (slice 54.2% utilized, top 2.001:1 with 11.83 um channels), and the four-state simulation passes. The IR sum (``scripts/ir_sum.py``) needs the top's finished report and was not run.

@@ -26,7 +26,7 @@ The design is **not signed off**. The RTL is frozen at commit 7ff08cc (one later
 | slice utilization | 54% | 54.2% routed, fill and decaps aside (with 15,625 unloaded tie cells that later commits remove) | `scripts/check_floorplan.py` on slice route 3 |
 | top outline | 2:1, channels at most 12 um | 508.302 x 254.07 um (2.001:1), channels 11.83 um, slices on the site grid | `scripts/check_floorplan.py` on top route 3 |
 | uncertainty, port budgets, derates | as in the limits files | met by the constraints | `signoff run --early`, CI |
-| DRC, LVS, antenna, equivalence | sign-off | pass at the slice; the top's results are in its run record | whole sign-off runs of slice route 3 and top route 3 |
+| DRC, LVS, antenna, equivalence | sign-off | all pass at the slice; LVS, antenna and equivalence pass at the top, whose DRC was still running at the end of the session (not judged) | whole sign-off runs of slice route 3 and top route 3 |
 
 ## Using it
 
@@ -54,7 +54,7 @@ These scripts cover what the sign-off command does not measure.
 | `scripts/xcheck/xcheck.py` | a four-state Icarus simulation in which no control output is unknown after reset | passes on commit 5c885a4 |
 | `scripts/scan/scan_shift.py` | traces every chain of a stitched netlist and shifts a pattern through all of them in Verilator, at both levels | passes the routed databases of slice route 3 (4 chains) and top route 3 (20 chains through the routed slices); seen to fail on cut, swapped and disabled links |
 | `scripts/flat_timing/flat_timing.py` | both levels' netlists and SPEF in one `sta` session per mode and corner, with the paths across the slice boundary | fails on routes 3: -61.1 ps setup and -62.7 ps hold at SS in the functional mode, -51.1 ps hold at FF (run record "aft_top route 3") |
-| `scripts/ir_sum.py` | the slice's IR drop added to the top's against 3% of the supply | tested on stand-in reports only, for the same reason |
+| `scripts/ir_sum.py` | the slice's IR drop added to the top's against 3% of the supply | tested on stand-in reports only; not yet run on routes 3, whose top report was unfinished at the end of the session. The top alone already reads 25.7% |
 | `scripts/power_sources.py` | writes the top's feed points on its M9 straps at the chip's bump grid into the sign-off settings | the same points come out of the frozen outline's grid (top place 6) and of top place 5's |
 | `flow/scripts/check_flow.py` | unconstrained endpoints, constraints that match nothing, illegal macros and unconnected supplies at global placement | in CI |
 
