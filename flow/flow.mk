@@ -59,11 +59,13 @@ mkdir -p $(3)/results/asap7/$(1)/base
 for file in 1_2_yosys.v 1_synth.sdc scan_chains.txt clock_period.txt mem.json; do \
 	if [ -f $(4)/$$file ]; then cp $(4)/$$file $(3)/results/asap7/$(1)/base/; fi; \
 done
-$(call orfs,$(1),$(2),$(3)) run ECO_SOURCE=$(4) ECO_SDC_FILES=$(5) \
+$(call orfs,$(1),$(2),$(3)) run ECO_SOURCE=$(4) ECO_SDC_FILES=$(5) ECO_SPEF_DIR=$(ECO_SPEF_DIR) \
 	RUN_SCRIPT=$(AFT_ROOT)/flow/scripts/eco.tcl RUN_LOG_NAME_STEM=6_0_eco
 $(call orfs,$(1),$(2),$(3)) do-6_report do-gds
 endef
 
+# ECO_SPEF_DIR: a sign-off run's parasitics folder, to repair on its extraction
+ECO_SPEF_DIR ?=
 SLICE_ECO_WORK ?= $(SLICE_WORK)_eco
 TOP_ECO_WORK   ?= $(TOP_WORK)_eco
 # The ECO repairs in the functional mode of sign-off; scan shift runs at 10 ns.

@@ -20,12 +20,13 @@ foreach sdc $eco_sdc_files {
   source $sdc
 }
 
-# Parasitics: the sign-off command's own when ECO_SPEF_DIR holds them, else
-# OpenRCX's, read for each corner
+# Parasitics before the repair: the sign-off command's own when ECO_SPEF_DIR
+# holds them (SS.spef, FF.spef), else OpenRCX's; after it always OpenRCX's,
+# read for each corner
 proc read_parasitics { tag } {
-  if { [env_var_exists_and_non_empty ECO_SPEF_DIR] } {
+  if { $tag == "before" && [env_var_exists_and_non_empty ECO_SPEF_DIR] } {
     foreach corner $::env(CORNERS) {
-      read_spef -corner $corner $::env(ECO_SPEF_DIR)/$corner.spef
+      read_spef -corner $corner $::env(ECO_SPEF_DIR)/[dict get {slow SS typical TT fast FF} $corner].spef
     }
     return
   }
@@ -67,7 +68,8 @@ source $::env(FASTROUTE_TCL)
 source_env_var_if_exists PRE_GLOBAL_ROUTE_TCL
 global_route -start_incremental
 repair_design
-repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -sequence "sizeup,swap,buffer"
+# A few ps of setup margin, since the flow's extraction and sign-off's differ
+repair_timing -setup -setup_margin 5 -repair_tns 100
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
 
 set changed {}
