@@ -51,16 +51,18 @@ top-redo-%: kit
 	$(call orfs,aft_top,$(TOP_CPUS),$(TOP_WORK)) do-$*
 
 # Timing ECO on a routed level, in a folder of its own beside the run:
-# $(call eco,LEVEL,CPUS,ECO_WORK,SOURCE_RESULTS,SDC). The final report and GDS
+# $(call eco,LEVEL,CPUS,ECO_WORK,SOURCE_RESULTS,SDC,CLOCK_SPLIT,REGRID,SLEW_SPLIT,SETUP_ARGS). The final report and GDS
 # follow from the ECO's database; the synthesis netlist and scan records are
-# carried over for the checks that read them.
+# carried over for the checks that read them. The scripts run from a copy in
+# the ECO's folder, so that an edit can't reach a run in progress.
 define eco
 mkdir -p $(3)/results/asap7/$(1)/base
+cp $(AFT_ROOT)/flow/scripts/eco.tcl $(AFT_ROOT)/flow/scripts/load_split.tcl $(3)/
 for file in 1_2_yosys.v 1_synth.sdc scan_chains.txt clock_period.txt mem.json; do \
 	if [ -f $(4)/$$file ]; then cp $(4)/$$file $(3)/results/asap7/$(1)/base/; fi; \
 done
 $(call orfs,$(1),$(2),$(3)) run ECO_SOURCE=$(4) ECO_SDC_FILES=$(5) ECO_SPEF_DIR=$(ECO_SPEF_DIR) \
-	RUN_SCRIPT=$(AFT_ROOT)/flow/scripts/eco.tcl RUN_LOG_NAME_STEM=6_0_eco
+	ECO_CLOCK_SPLIT="$(6)" ECO_REGRID=$(7) ECO_SLEW_SPLIT="$(8)" ECO_SETUP_ARGS="$(9)" RUN_SCRIPT=$(3)/eco.tcl RUN_LOG_NAME_STEM=6_0_eco
 $(call orfs,$(1),$(2),$(3)) do-6_report do-gds
 endef
 
@@ -68,12 +70,28 @@ endef
 ECO_SPEF_DIR ?=
 SLICE_ECO_WORK ?= $(SLICE_WORK)_eco
 TOP_ECO_WORK   ?= $(TOP_WORK)_eco
+# A second round starts from the first round's results
+SLICE_ECO_SOURCE ?= $(SLICE_RESULTS)
+TOP_ECO_SOURCE   ?= $(TOP_RESULTS)
 # The ECO repairs in the functional mode of sign-off; scan shift runs at 10 ns.
+# The slice's long clock leaves are split where a register's clock slew at SS
+# is over 55 ps (sign-off's limit is 60 ps at TT, where slews read 5 to 10%
+# less on these wire-bound leaves): registers over 15 um from the leaf's
+# driver, in groups of 10 um, each get a BUFx4f.
+SLICE_ECO_CLOCK_SPLIT ?= 55 15 10 BUFx4f_ASAP7_75t_L
+TOP_ECO_CLOCK_SPLIT   ?=
+# TOP_ECO_REGRID = 1 builds the top's grid again from its PDN_TCL (M8 and M9 only differ)
+TOP_ECO_REGRID        ?= 1
+# The top's broadcasts from the strip to the slices' pins: nets whose driver's
+# slew at SS is over 300 ps get a BUFx4f for each group of loads 20 um across
+# that lies over 40 um from the driver. The repair's wire estimate misses them.
+TOP_ECO_SLEW_SPLIT    ?= 300 40 20 BUFx4f_ASAP7_75t_R
+TOP_ECO_SETUP_ARGS    ?= -skip_buffer_removal
 slice-eco: kit
-	$(call eco,aft_slice,$(SLICE_CPUS),$(SLICE_ECO_WORK),$(SLICE_RESULTS),$(AFT_ROOT)/constraints/aft_slice_func.sdc)
+	$(call eco,aft_slice,$(SLICE_CPUS),$(SLICE_ECO_WORK),$(SLICE_ECO_SOURCE),$(AFT_ROOT)/constraints/aft_slice_func.sdc,$(SLICE_ECO_CLOCK_SPLIT))
 
 top-eco: kit
-	$(call eco,aft_top,$(TOP_CPUS),$(TOP_ECO_WORK),$(TOP_RESULTS),$(AFT_ROOT)/constraints/aft_top_func.sdc)
+	$(call eco,aft_top,$(TOP_CPUS),$(TOP_ECO_WORK),$(TOP_ECO_SOURCE),$(AFT_ROOT)/constraints/aft_top_func.sdc,$(TOP_ECO_CLOCK_SPLIT),$(TOP_ECO_REGRID),$(TOP_ECO_SLEW_SPLIT),$(TOP_ECO_SETUP_ARGS))
 
 # Views of the placed slice for the top, one corner a session. This and the
 # report targets read what the stage targets left, and rebuild nothing.

@@ -2,18 +2,22 @@
 """Feed points of the top's supplies on its M9 straps, at the chip's bump grid.
 
 usage: power_sources.py DATABASE   (runs itself under openroad -python)
-Prints the [power] sources lines for signoff/aft_top.toml. Each bump feeds the
-nearest M9 strap of its own net, at the bump's height.
+Prints the [power] sources lines for signoff/aft_top.toml. A bump's pad feeds
+every M9 strap of its own net that passes under it, at points 4 um apart
+along each strap, inside the outline.
 """
 
 import os
 import sys
 
-# Bump grid: 100 um in x and y for each supply, the two supplies 50 um apart in x
+# Bump grid: 100 um in x and y for each supply, the two supplies 50 um apart
+# in x, with 20 um pads
 BUMPS = {
-    "VDD": [(x, y) for y in (50.0, 150.0) for x in (50.0, 150.0, 250.0, 350.0, 450.0)],
-    "VSS": [(x, y) for y in (50.0, 150.0) for x in (100.0, 200.0, 300.0, 400.0)],
+    "VDD": [(x, y) for y in (50.0, 150.0, 250.0) for x in (50.0, 150.0, 250.0, 350.0, 450.0)],
+    "VSS": [(x, y) for y in (50.0, 150.0, 250.0) for x in (100.0, 200.0, 300.0, 400.0)],
 }
+PAD = 20.0
+STEP = 4.0
 LAYER = "M9"
 
 
@@ -53,8 +57,16 @@ def main():
         straps = strap_centres(block, net_name, dbu)
         points = []
         for bx, by in bumps:
-            x, y0, y1 = min((s for s in straps if s[1] <= by <= s[2]), key=lambda s: abs(s[0] - bx))
-            points.append(f'["{LAYER}", {x:.3f}, {by:.1f}]')
+            under = [s for s in straps if abs(s[0] - bx) <= PAD / 2]
+            if not under:
+                sys.exit(f"power_sources: no {net_name} strap under the bump at ({bx}, {by})")
+            for x, y0, y1 in under:
+                steps = int(PAD / STEP)
+                for k in range(steps + 1):
+                    y = by - PAD / 2 + k * STEP
+                    # a point is a 1.6 um square on the strap
+                    if y0 + 0.8 <= y <= y1 - 0.8:
+                        points.append(f'["{LAYER}", {x:.3f}, {y:.1f}]')
         print(f"sources.{net_name} = [{', '.join(points)}]")
 
 

@@ -26,7 +26,8 @@ foreach sdc $eco_sdc_files {
 proc read_parasitics { tag } {
   if { $tag == "before" && [env_var_exists_and_non_empty ECO_SPEF_DIR] } {
     foreach corner $::env(CORNERS) {
-      read_spef -corner $corner $::env(ECO_SPEF_DIR)/[dict get {slow SS typical TT fast FF} $corner].spef
+      set spef $::env(ECO_SPEF_DIR)/[dict get {slow SS typical TT fast FF} $corner].spef
+      read_spef -corner $corner $spef
     }
     return
   }
@@ -62,14 +63,47 @@ foreach inst [$block getInsts] {
   dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
 }
 
+# Tie cells left without a load by scan insertion (routes before commit
+# 2cbdb95 carry them) go, with their nets
+source $::env(AFT_FLOW)/scripts/scan_ties.tcl
+set ties 0
+foreach inst [$block getInsts] {
+  if { [string match TIE* [[$inst getMaster] getName]] } {
+    foreach iterm [$inst getITerms] {
+      if { [$iterm isOutputSignal] } {
+        incr ties [drop_idle_tie [$iterm getNet]]
+      }
+    }
+  }
+}
+utl::info FLW 976 "$ties tie cells without a load removed."
+
+# Long nets: ECO_CLOCK_SPLIT and ECO_SLEW_SPLIT give the slew limit (ps),
+# reach and radius (um) and the buffer
+source [file dirname [info script]]/load_split.tcl
+if { [env_var_exists_and_non_empty ECO_CLOCK_SPLIT] } {
+  clock_split {*}$::env(ECO_CLOCK_SPLIT)
+}
+if { [env_var_exists_and_non_empty ECO_SLEW_SPLIT] } {
+  slew_split {*}$::env(ECO_SLEW_SPLIT)
+}
+
 # Repair with the routed parasitics: only new and resized cells may move
 remove_fillers
 source $::env(FASTROUTE_TCL)
 source_env_var_if_exists PRE_GLOBAL_ROUTE_TCL
 global_route -start_incremental
-repair_design
+# Sign-off's slew limit was missed by 1%: repair to 5% inside it
+repair_design -slew_margin 5 -cap_margin 5
 # A few ps of setup margin, since the flow's extraction and sign-off's differ
-repair_timing -setup -setup_margin 5 -repair_tns 100
+# ECO_SETUP_ARGS: the top's run takes -skip_buffer_removal, since removing a
+# buffer in front of a slice's pins crashed repair_timing (signal 11 in
+# stitchTrees)
+set setup_args {}
+if { [env_var_exists_and_non_empty ECO_SETUP_ARGS] } {
+  set setup_args $::env(ECO_SETUP_ARGS)
+}
+repair_timing -setup -setup_margin 5 -repair_tns 100 {*}$setup_args
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
 
 set changed {}
@@ -88,6 +122,17 @@ foreach inst [$block getInsts] {
 detailed_placement
 foreach inst $locked {
   $inst setPlacementStatus PLACED
+}
+
+# Power grid again from PDN_TCL when ECO_REGRID is set. Only the layers
+# above the signals' top layer may differ from the routed grid: the rest
+# comes out of pdngen exactly as it did at the floorplan. It follows the
+# repair, since the timing read before it lost the parasitics from SPEF.
+if { [env_var_exists_and_non_empty ECO_REGRID] } {
+  source $::env(PDN_TCL)
+  pdngen -ripup
+  source $::env(PDN_TCL)
+  pdngen
 }
 
 # Wires of every net on a new, resized or moved cell go, so the router
