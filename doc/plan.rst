@@ -301,7 +301,7 @@ level                 layers              use
 ``aft_slice``         M6                  straps, which are the slice's supply pins
 ``aft_top``           M1, M2, M5, M6      the same pattern in the strip and the channels
 ``aft_top``           M7                  straps over the slices and the strip, connecting the slices' M6 pins
-``aft_top``           M8, M9              straps, fed at points on M9
+``aft_top``           M8, M9              1.6 um straps 1 um apart, fed at points on M9
 ====================  ==================  =================================================================
 
 The static drop of 3% per rail is shared out between the levels, since their drops add. A slice's drop is short, from its M6 straps down to its rails, while the top carries the current of all four slices from the feed points down through M9, M8 and M7. We therefore give the slice one third.
