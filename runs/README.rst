@@ -16,6 +16,8 @@ route 2  aft_slice  7ff08cc  clock tree [4]    +0.90     0         +14.7      \-
 route 3  aft_slice  68f3eeb  clock tree        -0.15     \-        +8.0       \-        \-   54.1%        86,453
 route 3  aft_slice  6ed2be4  global route      +0.3      \-        \-         0         \-   54.2%        86,620
 route 3  aft_slice  6ed2be4  GDS [6]           -50.5     -5.6      -3.2       \-        0    54.2%        86,620
+eco 1    aft_slice  c3211dd  GDS [7]           -114.0    -3.0      -22.5      \-        0    \-           \-
+eco 2    aft_slice  c3211dd  detail route [8]  \-        \-        \-         \-        \-   \-           \-
 place 1  aft_top    4ce64ff  detailed place    -198      -1.0      +17.9      0.5% [1]  \-   75.6% [2]    60,423
 place 2  aft_top    9c0423a  detailed place    -200      -0.37     \-         \-        \-   74.8% [2]    49,888
 place 3  aft_top    f9720be  detailed place    -172      -0.32     \-         \-        \-   \-           \-
@@ -34,4 +36,6 @@ route 3  aft_top    b5a87e3  GDS [6]           -40.2     \-        -60.8      \-
 
 [6] Timing from the whole sign-off run on the routed database (functional mode, SS); the DRC column is the detailed router's final count. Route 3's flow figures at the top are in the flow's own constraints, which time the scan inputs at the functional period.
 
-Records: ``slice_route_3.rst``, ``top_route_3.rst``, ``slice_place_1.rst``, ``slice_place_2.rst``, ``slice_route_1.rst`` (routes 1 and 2), ``top_place_1.rst``, ``top_place_2.rst``. The pictures ``aft_slice_route.png`` and ``aft_top_route.png`` are the flow's final images of the routed levels. ``aft_slice_place.png`` and ``aft_top_place.png`` are written by ``make slice-report`` and ``make top-report`` (placement with the congestion map) and reduced with ImageMagick (``convert -resize 480x -colors 48``) before they are committed. The report excerpts ``aft_slice_place.txt`` and ``aft_top_place.txt`` are written by the same targets.
+[7] ECO stage on route 3's database, its own figures after routing (OpenRCX, flow constraints of the functional mode); not run through sign-off. [8] Crashed in detailed routing (signal 11) after 14,353 ``pin not visited`` lines on nets that it had not touched.
+
+Records: ``slice_eco_1.rst`` (ECOs 1 and 2), ``slice_route_3.rst``, ``top_route_3.rst``, ``slice_place_1.rst``, ``slice_place_2.rst``, ``slice_route_1.rst`` (routes 1 and 2), ``top_place_1.rst``, ``top_place_2.rst``. The pictures ``aft_slice_route.png`` and ``aft_top_route.png`` are the flow's final images of the routed levels. ``aft_slice_place.png`` and ``aft_top_place.png`` are written by ``make slice-report`` and ``make top-report`` (placement with the congestion map) and reduced with ImageMagick (``convert -resize 480x -colors 48``) before they are committed. The report excerpts ``aft_slice_place.txt`` and ``aft_top_place.txt`` are written by the same targets.
