@@ -73,13 +73,14 @@ Power
 
 The block has one supply net, ``VDD``, and one ground, ``VSS``. Its supply pins are its M9 straps. M8 and M9 carry only power, M7 carries the top's straps and its signals, and the slices' grids end at M6.
 
-The chip feeds the block on M9 at the points of its bump grid. The block's IR figures assume a pitch of 100 um in x and y for each supply, with the two supplies offset by 50 um in x and pads 20 um across, which inside the outline is:
+The chip feeds the block on M9 at the points of its bump grid. The block's IR figures assume a pitch of 100 um in x and y for each supply, with the two supplies offset by 50 um in x and pads 20 um across. The bumps whose pads overlap the outline are:
 
 ======  =======================  ==============
 net     x (um)                   y (um)
 ======  =======================  ==============
 VDD     50, 150, 250, 350, 450   50, 150, 250
-VSS     100, 200, 300, 400       50, 150, 250
+VSS     0, 100, 200, 300, 400,   50, 150, 250
+        500
 ======  =======================  ==============
 
 A different bump grid needs the block's IR analysis to be run again with those points.

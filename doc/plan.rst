@@ -316,7 +316,7 @@ block           3.0%    21 mV
 
 Macro power is taken at full activity, 1.5 mW for each two-port and 0.8 mW for each single-port macro. That is 12.0 mW in each slice and 1.6 mW in the top, 49.6 mW for the block. Cell power comes from the workload run.
 
-The chip feeds the block on M9 at the points of its bump grid. We assume a pitch of 100 um in x and y for each supply, with the two supplies offset by 50 um in x, and pads 20 um across. Inside the outline that puts VDD at x = 50, 150, 250, 350 and 450 um and VSS at x = 100, 200, 300 and 400 um, all at y = 50, 150 and 250 um. A pad feeds every M9 strap of its net that passes under it, and the analysis takes points 4 um apart along each of those straps. This pitch is the chip's assumption, and the top's IR figure holds only for it.
+The chip feeds the block on M9 at the points of its bump grid. We assume a pitch of 100 um in x and y for each supply, with the two supplies offset by 50 um in x, and pads 20 um across. Every bump whose pad overlaps the outline feeds the block, which puts VDD at x = 50, 150, 250, 350 and 450 um and VSS at x = 0, 100, 200, 300, 400 and 500 um, all at y = 50, 150 and 250 um. A pad feeds every M9 strap of its net that passes under it inside the outline, and the analysis takes points 4 um apart along each of those straps. This pitch is the chip's assumption, and the top's IR figure holds only for it.
 
 The top's current is large for its area. The four slices and the strip draw about 245 mW at the workload, about 1.8 W/mm2. M7 to M9 read 0.4 ohm a square in the analysis, and the kit allows M8 and M9 no wider than 2 um. With one 1.6 um strap of each net every 21.6 um on M8 and M9, and each bump taken as a single point, top route 3 dropped 12.3% on VDD and 25.7% on VSS. The straps now stand 1 um apart (a third of each layer for each net), and the pads are taken at their size.
 

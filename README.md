@@ -4,7 +4,7 @@ The atomic flow tracker sits beside the scheduler of a server processor's hardwa
 
 ![aft_top routed, with the four slices along the south and the M8 and M9 grid](runs/aft_top_route.png)
 
-The design is **not signed off**. The RTL is frozen at commit 7ff08cc (one later change, for a failing gate-level test, is named in its commit), with outlines of 117.342 x 190.62 um a slice and 508.302 x 254.07 um for the top, set from areas measured in the flow. Both levels are routed to GDS with no router markers (slice route 3 and top route 3, built from commit b5a87e3 with the stage changes named in their run records), and the sign-off command has run whole on each. The slice passes every check but four: setup misses by 50.5 ps at SS on the port records' tail selects, one scan input misses hold by 3.2 ps, four pins exceed the slew limit by 3 ps, and clock slew behind the record clock gates reaches 83 ps at TT against 60. The top, timed against the routed slice's views, misses hold by 61 ps from the slices' outputs (its tree was balanced to the slice's clock-tree views), setup by 40 ps into a slice scan input, slew at 250 pins, port skew, its size ceiling, and IR drop at the west configuration SRAM (25.7% on VSS). An ECO stage (`make slice-eco`, `make top-eco`) repairs a routed level on sign-off's own parasitics. On the slice it matched sign-off's timing and closed setup in its own timing, but both of its runs stopped in detailed routing (once for memory beside the top's route, once killed by the kernel), so no repaired database exists. The picture shows the routed top (top route 3). The open items stand in `signoff/pending`.
+The design is **not signed off**. The RTL is frozen at commit 7ff08cc (one later change, for a failing gate-level test, is named in its commit), with outlines of 117.342 x 190.62 um a slice and 508.302 x 254.07 um for the top, set from areas measured in the flow. Both levels are routed to GDS with no router markers (slice route 3 and top route 3, built from commit b5a87e3 with the stage changes named in their run records), and the sign-off command has run whole on each. The slice passes every check but four: setup misses by 50.5 ps at SS on the port records' tail selects, one scan input misses hold by 3.2 ps, four pins exceed the slew limit by 3 ps, and clock slew behind the record clock gates reaches 83 ps at TT against 60. The top, timed against the routed slice's views, misses hold by 61 ps from the slices' outputs (its tree was balanced to the slice's clock-tree views), setup by 40 ps into a slice scan input, slew at 250 pins, port skew, its size ceiling, and IR drop at the west configuration SRAM (25.7% on VSS). An ECO stage (`make slice-eco`, `make top-eco`) repairs a routed level on sign-off's own parasitics. It also splits long clock leaves and long broadcast nets, removes unloaded tie cells, and at the top builds the power grid again. On the slice (ECO 1) it routed clean, but its repair timed the nets that it added with no wire, and OpenRCX then read -114 ps setup, so the slice stays at route 3 (run record "aft_slice ECO 1 and 2"). The top's grid now has M8 and M9 straps 1 um apart, and the IR analysis takes each bump's 20 um pad over every strap under it; no whole sign-off run has judged that grid yet. The picture shows the routed top (top route 3). The open items stand in `signoff/pending`.
 
 ## Targets and results
 
@@ -18,7 +18,7 @@ The design is **not signed off**. The RTL is frozen at commit 7ff08cc (one later
 | mutants caught (all, control) | 85%, 70% | top: both bars met (CI, commit 30dd2c7); slice: 29 of 30 and 19 of 20 | slice: `--only mutants` on the bench of commit 6ed2be4 |
 | line and branch coverage | 90% | met at both levels | whole sign-off runs of slice route 3 and top route 3 |
 | gate-level simulation | every bench run passes | slice: every run of the synthesized and routed netlists passes (24 of 25 items, the 25th a stale pending row) | whole sign-off run of slice route 3 |
-| slice timing at SS | 0 | setup -50.5 ps (285 endpoints), hold -3.2 ps; the ECO stage read +5.0 ps in its own timing but did not finish | whole sign-off run of slice route 3 |
+| slice timing at SS | 0 | setup -50.5 ps (285 endpoints), hold -3.2 ps; ECO 1 read -114 ps after routing (OpenRCX, not signed off) | whole sign-off run of slice route 3; run record "aft_slice ECO 1 and 2" |
 | top timing at SS | 0 | setup -40.2 ps, hold -60.8 ps (-37.6 ps at FF) against the routed slice views; flat timing of both levels -61.1 ps setup and -62.7 ps hold | whole sign-off run of top route 3, `scripts/flat_timing/flat_timing.py` |
 | SLVT instances | none | none in either level's synthesized netlist or routed database | `scripts/check_slvt.py` on slice route 3 and top route 3 |
 | slice cells (planned 24,000; limit file 48,000) | at most 72,000 synthesized | 63,235 | flow synthesis of slice route 3 |
@@ -39,7 +39,7 @@ The tools this project needs are on the machine: the `signoff` command (the proj
 | `make bench` | the testbench through the sign-off command's function checks |
 | `make slice-place`, `make top-place` | the flow of one level through detailed placement; `-cts`, `-grt`, `-route` and `-finish` go further, and `slice-report`, `top-report` write the pictures and excerpts under `runs/` |
 | `make slice-redo-STAGE`, `make top-redo-STAGE` | one stage again (for example `cts`, `grt`) from the saved database of the stage before |
-| `make slice-eco`, `make top-eco` | a timing ECO on a routed level in a folder of its own (`build/aft_slice_eco`), on sign-off's parasitics when `ECO_SPEF_DIR` names them, then its final report and GDS |
+| `make slice-eco`, `make top-eco` | a timing ECO on a routed level in a folder of its own (`build/aft_slice_eco`), on sign-off's parasitics when `ECO_SPEF_DIR` names them: tie removal, clock-leaf and broadcast splits, the top's grid again, repair, routing of the changed nets, then its final report and GDS |
 | `make signoff` | both levels from a clean checkout to GDS, the slice's views for the top, then `scripts/signoff.sh`: the sign-off command on each level and the project's own checks below |
 
 ## Own checks
