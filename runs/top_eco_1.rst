@@ -20,9 +20,10 @@ grid and sources                     VDD        VSS        worst point
 ===================================  =========  =========  ==================================
 route 3, one point a bump            12.3%      25.7%      west configuration SRAM
 new straps, pads, 20 bumps inside    1.33%      2.66%      west SRAM, (5.26, 231.4) um
+new straps, pads overlapping         1.33%      1.35%      u_slice0 and u_slice1 pins
 ===================================  =========  =========  ==================================
 
-The second row took the bumps whose centres lie inside the outline, as the plan then listed them, but left out VSS at x = 500 um (inside the 508.302 um outline) and every bump whose pad overlaps the edge. The west SRAM lies 95 um from the nearest VSS bump and 45 um from the nearest VDD bump, which is why VSS reads twice VDD there. The sources now take every bump whose pad overlaps the outline.
+The second row took the bumps whose centres lie inside the outline, as the plan then listed them, but left out VSS at x = 500 um (inside the 508.302 um outline) and every bump whose pad overlaps the edge. The west SRAM lies 95 um from the nearest VSS bump and 45 um from the nearest VDD bump, which is why VSS reads twice VDD there. The sources now take every bump whose pad overlaps the outline (15 for VDD, 18 for VSS), and the third row passes the top's 2% on both rails (``--only ir --out build/signoff/top_ir_regrid2``). Added to the slice's own drop from its whole sign-off run (0.40% and 0.36%), ``scripts/ir_sum.py`` reads 1.73% on VDD and 1.72% on VSS against 3%, and passes. With the second row's sources it read 3.03% on VSS and failed.
 
 ECO 1
 -----

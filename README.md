@@ -4,7 +4,7 @@ The atomic flow tracker sits beside the scheduler of a server processor's hardwa
 
 ![aft_top routed, with the four slices along the south and the M8 and M9 grid](runs/aft_top_route.png)
 
-The design is **not signed off**. The RTL is frozen at commit 7ff08cc (one later change, for a failing gate-level test, is named in its commit), with outlines of 117.342 x 190.62 um a slice and 508.302 x 254.07 um for the top, set from areas measured in the flow. Both levels are routed to GDS with no router markers (slice route 3 and top route 3, built from commit b5a87e3 with the stage changes named in their run records), and the sign-off command has run whole on each. The slice passes every check but four: setup misses by 50.5 ps at SS on the port records' tail selects, one scan input misses hold by 3.2 ps, four pins exceed the slew limit by 3 ps, and clock slew behind the record clock gates reaches 83 ps at TT against 60. The top, timed against the routed slice's views, misses hold by 61 ps from the slices' outputs (its tree was balanced to the slice's clock-tree views), setup by 40 ps into a slice scan input, slew at 250 pins, port skew, its size ceiling, and IR drop at the west configuration SRAM (25.7% on VSS). An ECO stage (`make slice-eco`, `make top-eco`) repairs a routed level on sign-off's own parasitics. It also splits long clock leaves and long broadcast nets, removes unloaded tie cells, and at the top builds the power grid again. On the slice (ECO 1) it routed clean, but its repair timed the nets that it added with no wire, and OpenRCX then read -114 ps setup, so the slice stays at route 3 (run record "aft_slice ECO 1 and 2"). The top's grid now has M8 and M9 straps 1 um apart, and the IR analysis takes each bump's 20 um pad over every strap under it; no whole sign-off run has judged that grid yet. The picture shows the routed top (top route 3). The open items stand in `signoff/pending`.
+The design is **not signed off**. The RTL is frozen at commit 7ff08cc (one later change, for a failing gate-level test, is named in its commit), with outlines of 117.342 x 190.62 um a slice and 508.302 x 254.07 um for the top, set from areas measured in the flow. Both levels are routed to GDS with no router markers (slice route 3 and top route 3, built from commit b5a87e3 with the stage changes named in their run records), and the sign-off command has run whole on each. The slice passes every check but four: setup misses by 50.5 ps at SS on the port records' tail selects, one scan input misses hold by 3.2 ps, four pins exceed the slew limit by 3 ps, and clock slew behind the record clock gates reaches 83 ps at TT against 60. The top, timed against the routed slice's views, misses hold by 61 ps from the slices' outputs (its tree was balanced to the slice's clock-tree views), setup by 40 ps into a slice scan input, slew at 250 pins, port skew, its size ceiling, and IR drop (25.7% on VSS with route 3's grid). An ECO stage (`make slice-eco`, `make top-eco`) repairs a routed level on sign-off's own parasitics. It also splits long clock leaves and long broadcast nets, removes unloaded tie cells, and at the top builds the power grid again. On the slice (ECO 1) it routed clean, but its repair timed the nets that it added with no wire, and OpenRCX then read -114 ps setup, so the slice stays at route 3 (run record "aft_slice ECO 1 and 2"). The top's grid now has M8 and M9 straps 1 um apart, and the IR analysis takes each bump's 20 um pad over every strap under it. Built into top route 3's database, that grid passes the IR check alone at 1.33% on VDD and 1.35% on VSS, but no routed top with it has had a whole sign-off run. The picture shows the routed top (top route 3). The open items stand in `signoff/pending`.
 
 ## Targets and results
 
@@ -54,7 +54,7 @@ These scripts cover what the sign-off command does not measure.
 | `scripts/xcheck/xcheck.py` | a four-state Icarus simulation in which no control output is unknown after reset | passes on commit 5c885a4 |
 | `scripts/scan/scan_shift.py` | traces every chain of a stitched netlist and shifts a pattern through all of them in Verilator, at both levels | passes the routed databases of slice route 3 (4 chains) and top route 3 (20 chains through the routed slices); seen to fail on cut, swapped and disabled links |
 | `scripts/flat_timing/flat_timing.py` | both levels' netlists and SPEF in one `sta` session per mode and corner, with the paths across the slice boundary | fails on routes 3: -61.1 ps setup and -62.7 ps hold at SS in the functional mode, -51.1 ps hold at FF (run record "aft_top route 3") |
-| `scripts/ir_sum.py` | the slice's IR drop added to the top's against 3% of the supply | tested on stand-in reports only; not yet run on routes 3, whose top report was unfinished at the end of the session. The top alone already reads 25.7% |
+| `scripts/ir_sum.py` | the slice's IR drop added to the top's against 3% of the supply | passes with the top's new grid: 1.73% on VDD and 1.72% on VSS (slice route 3's whole run, and the IR check alone on top route 3's database with the new grid built in); failed at 3.03% on VSS with the earlier bump list (run record "aft_top grid and ECO 1") |
 | `scripts/power_sources.py` | writes the top's feed points on its M9 straps at the chip's bump grid into the sign-off settings | the same points come out of the frozen outline's grid (top place 6) and of top place 5's |
 | `flow/scripts/check_flow.py` | unconstrained endpoints, constraints that match nothing, illegal macros and unconnected supplies at global placement | in CI |
 
