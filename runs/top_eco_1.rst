@@ -41,3 +41,5 @@ The strip's broadcasts to the slices' north pins run 340 um, and sign-off read s
   [INFO FLW-0972] 1803 new or resized cells, 2575 nets touched, 885 wires removed.
 
 Repair ended at +0.5 ps setup (one endpoint, ``u_slice3/scan_in[2]``) and +2.5 ps hold in the stage's own timing, short of the top's 15 ps hold margin.
+
+Its detailed route had 12,208 markers after the first pass and was in the second at the end of the session, so no repaired top database exists yet.
