@@ -30,7 +30,7 @@ place 6  aft_top    6e2e2dc  detailed place    -12.2     -0.20     +22.2      \-
 route 3  aft_top    b5a87e3  clock tree        -14.2     \-        -83.3      \-        \-   \-           \-
 route 3  aft_top    b5a87e3  global route      -91.9     -1.4      -18.1      0         \-   \-           \-
 route 3  aft_top    b5a87e3  GDS [6]           -40.2     \-        -60.8      \-        0    76.6% [2]    \-
-eco 1    aft_top    c3211dd  detail route [9]  +0.5      \-        +2.5       \-        12k  \-           \-
+eco 1    aft_top    c3211dd  detail route [9]  -657.1    -38.1     +3.0       \-        0    \-           \-
 =======  =========  =======  ================  ========  ========  =========  ========  ===  ===========  ======
 
 [1] Tiles at 1.16 in the top 0.5%; the 63% that read as overflowed lie over the slices, which block M2 to M6. [2] The slices count as macros. The top's figures are in the functional mode's constraints (``constraints/aft_top_func.sdc``), read on the database of ``make top-place``. Place 1 used the slice views of an earlier slice placement, places 2 to 5 those of slice route 1's clock tree. [3] Stopped in the second of the router's passes, 2 h 5 min in. The DRC count is the router's own after its first pass (38,162 markers). [4] The frozen outline, 117.342 x 190.62 um. Stopped after the clock tree to free the cores for CI. [5] Stopped in hold repair, which read the tree's latency as a hold miss at every SE pin. Place 6 is in the flow's own constraints (``aft_top_place.txt``), in the frozen outline.
@@ -39,6 +39,6 @@ eco 1    aft_top    c3211dd  detail route [9]  +0.5      \-        +2.5       \-
 
 [7] ECO stage on route 3's database, its own figures after routing (OpenRCX, flow constraints of the functional mode); not run through sign-off. [8] Crashed in detailed routing (signal 11) after 14,353 ``pin not visited`` lines on nets that it had not touched.
 
-[9] Still in detailed routing at the end of the session. Setup and hold are the repair's own figures before routing, and the DRC column is the router's count after its first pass (12,208).
+[9] ECO stage on route 3's database, its own figures after routing (OpenRCX, functional mode); the slew buffers that it added were timed with no wire. Not taken, and not run through sign-off.
 
 Records: ``top_eco_1.rst`` (the top's grid and ECO 1), ``slice_eco_1.rst`` (ECOs 1 and 2), ``slice_route_3.rst``, ``top_route_3.rst``, ``slice_place_1.rst``, ``slice_place_2.rst``, ``slice_route_1.rst`` (routes 1 and 2), ``top_place_1.rst``, ``top_place_2.rst``. The pictures ``aft_slice_route.png`` and ``aft_top_route.png`` are the flow's final images of the routed levels. ``aft_slice_place.png`` and ``aft_top_place.png`` are written by ``make slice-report`` and ``make top-report`` (placement with the congestion map) and reduced with ImageMagick (``convert -resize 480x -colors 48``) before they are committed. The report excerpts ``aft_slice_place.txt`` and ``aft_top_place.txt`` are written by the same targets.

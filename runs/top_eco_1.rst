@@ -42,4 +42,11 @@ The strip's broadcasts to the slices' north pins run 340 um, and sign-off read s
 
 Repair ended at +0.5 ps setup (one endpoint, ``u_slice3/scan_in[2]``) and +2.5 ps hold in the stage's own timing, short of the top's 15 ps hold margin.
 
-Its detailed route had 12,208 markers after the first pass and was in the second at the end of the session, so no repaired top database exists yet.
+Its detailed route reached 0 markers (12,208 after the first pass). OpenRCX then read the routed result far worse::
+
+  [INFO FLW-0971] after, slow: setup -657.1 ps, hold 3.0 ps
+  [INFO FLW-0971] after, fast: setup 109.6 ps, hold 4.7 ps
+  slewsplit_42130612/A                  320.00 1035.22 -715.22 (VIOLATED)
+  wire31287/A                           320.00 1028.18 -708.18 (VIOLATED)
+
+The cause is the one of the slice's ECO 1. The new buffers stand at the slices' pins, 40 um and more from their drivers, and the repair timed the new nets from the drivers to them with no wire (EST-0027), so it left the drivers as they were. The slew at the new buffers' inputs reached 1.0 ns. The result was not taken, and the top stays at route 3.
