@@ -51,23 +51,30 @@ top-redo-%: kit
 	$(call orfs,aft_top,$(TOP_CPUS),$(TOP_WORK)) do-$*
 
 # Timing ECO on a routed level, in a folder of its own beside the run:
-# $(call eco,LEVEL,CPUS,ECO_WORK,SOURCE_RESULTS,SDC,CLOCK_SPLIT,REGRID,SLEW_SPLIT,SETUP_ARGS). The final report and GDS
+# $(call eco,LEVEL,CPUS,ECO_WORK,SOURCE_RESULTS,SDC,CLOCK_SPLIT,REGRID,SLEW_SPLIT,SETUP_ARGS,PORT_BUFFERS,
+# PORT_SKEW).
+# The final report and GDS
 # follow from the ECO's database; the synthesis netlist and scan records are
 # carried over for the checks that read them. The scripts run from a copy in
 # the ECO's folder, so that an edit can't reach a run in progress.
 define eco
 mkdir -p $(3)/results/asap7/$(1)/base
-cp $(AFT_ROOT)/flow/scripts/eco.tcl $(AFT_ROOT)/flow/scripts/load_split.tcl $(3)/
+cp $(AFT_ROOT)/flow/scripts/eco.tcl $(AFT_ROOT)/flow/scripts/load_split.tcl $(AFT_ROOT)/flow/scripts/spef_keep.py $(3)/
 for file in 1_2_yosys.v 1_synth.sdc scan_chains.txt clock_period.txt mem.json; do \
 	if [ -f $(4)/$$file ]; then cp $(4)/$$file $(3)/results/asap7/$(1)/base/; fi; \
 done
 $(call orfs,$(1),$(2),$(3)) run ECO_SOURCE=$(4) ECO_SDC_FILES=$(5) ECO_SPEF_DIR=$(ECO_SPEF_DIR) \
-	ECO_CLOCK_SPLIT="$(6)" ECO_REGRID=$(7) ECO_SLEW_SPLIT="$(8)" ECO_SETUP_ARGS="$(9)" RUN_SCRIPT=$(3)/eco.tcl RUN_LOG_NAME_STEM=6_0_eco
+	ECO_CLOCK_SPLIT="$(6)" ECO_REGRID=$(7) ECO_SLEW_SPLIT="$(8)" ECO_SETUP_ARGS="$(9)" ECO_PORT_BUFFERS="$(10)" ECO_PORT_SKEW="$(11)" ECO_REROUTE_NETS="$(ECO_REROUTE_NETS)" ECO_DRY_RUN=$(ECO_DRY_RUN) RUN_SCRIPT=$(3)/eco.tcl RUN_LOG_NAME_STEM=6_0_eco
 $(call orfs,$(1),$(2),$(3)) do-6_report do-gds
 endef
 
 # ECO_SPEF_DIR: a sign-off run's parasitics folder, to repair on its extraction
 ECO_SPEF_DIR ?=
+# ECO_REROUTE_NETS: nets whose wires go as well, where an earlier run's
+# detailed route stopped with a pin not visited (DRT-0206) on them.
+# ECO_DRY_RUN = 1 stops after the repair and global route.
+ECO_REROUTE_NETS ?=
+ECO_DRY_RUN ?=
 SLICE_ECO_WORK ?= $(SLICE_WORK)_eco
 TOP_ECO_WORK   ?= $(TOP_WORK)_eco
 # A second round starts from the first round's results
@@ -87,11 +94,20 @@ TOP_ECO_REGRID        ?= 1
 # that lies over 40 um from the driver. The repair's wire estimate misses them.
 TOP_ECO_SLEW_SPLIT    ?= 300 40 20 BUFx4f_ASAP7_75t_R
 TOP_ECO_SETUP_ARGS    ?= -skip_buffer_removal
+# Slice input ports that reach a register's pin straight: scan_in[0] met the
+# first flop of chain 0 with no buffer, 3.2 ps short of hold in shift mode
+SLICE_ECO_PORT_BUFFERS ?= scan_in[0] BUFx2_ASAP7_75t_R
+TOP_ECO_PORT_BUFFERS   ?=
+# Top port registers clocked over 4% of the period from their clock's mean
+# (sign-off allows 5%) move to a leaf of their branch within 30 um whose
+# registers clock near the mean, at most six to a leaf
+SLICE_ECO_PORT_SKEW    ?=
+TOP_ECO_PORT_SKEW      ?= 0.04 30 6
 slice-eco: kit
-	$(call eco,aft_slice,$(SLICE_CPUS),$(SLICE_ECO_WORK),$(SLICE_ECO_SOURCE),$(AFT_ROOT)/constraints/aft_slice_func.sdc,$(SLICE_ECO_CLOCK_SPLIT))
+	$(call eco,aft_slice,$(SLICE_CPUS),$(SLICE_ECO_WORK),$(SLICE_ECO_SOURCE),$(AFT_ROOT)/constraints/aft_slice_func.sdc,$(SLICE_ECO_CLOCK_SPLIT),,,,$(SLICE_ECO_PORT_BUFFERS),$(SLICE_ECO_PORT_SKEW))
 
 top-eco: kit
-	$(call eco,aft_top,$(TOP_CPUS),$(TOP_ECO_WORK),$(TOP_ECO_SOURCE),$(AFT_ROOT)/constraints/aft_top_func.sdc,$(TOP_ECO_CLOCK_SPLIT),$(TOP_ECO_REGRID),$(TOP_ECO_SLEW_SPLIT),$(TOP_ECO_SETUP_ARGS))
+	$(call eco,aft_top,$(TOP_CPUS),$(TOP_ECO_WORK),$(TOP_ECO_SOURCE),$(AFT_ROOT)/constraints/aft_top_func.sdc,$(TOP_ECO_CLOCK_SPLIT),$(TOP_ECO_REGRID),$(TOP_ECO_SLEW_SPLIT),$(TOP_ECO_SETUP_ARGS),$(TOP_ECO_PORT_BUFFERS),$(TOP_ECO_PORT_SKEW))
 
 # Views of the placed slice for the top, one corner a session. This and the
 # report targets read what the stage targets left, and rebuild nothing.

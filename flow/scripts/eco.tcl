@@ -63,6 +63,56 @@ foreach inst [$block getInsts] {
   dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
 }
 
+# Nets on a new, resized or moved cell, as {name net}
+proc touched_nets { block before } {
+  set nets {}
+  # Nets whose pins changed with no cell changed (port_skew_fix)
+  if { [info exists ::eco_extra_nets] } {
+    foreach name $::eco_extra_nets {
+      set net [$block findNet $name]
+      if { $net != "NULL" } {
+        dict set nets $name $net
+      }
+    }
+  }
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if { [dict exists $before $name] } {
+      lassign [dict get $before $name] master location
+      if { $master == [[$inst getMaster] getName] && $location == [$inst getLocation] } {
+        continue
+      }
+    }
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if { $net != "NULL" && ![$net isSpecial] } {
+        dict set nets [$net getName] $net
+      }
+    }
+  }
+  return $nets
+}
+
+# New and resized cells are legalised; every other cell stays where it is
+proc place_changed { block before } {
+  set locked {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if { [dict exists $before $name] && [lindex [dict get $before $name] 0] == [[$inst getMaster] getName] } {
+      if { [$inst getPlacementStatus] == "PLACED" } {
+        $inst setPlacementStatus LOCKED
+        lappend locked $inst
+      }
+    }
+  }
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+}
+
+remove_fillers
+
 # Tie cells left without a load by scan insertion (routes before commit
 # 2cbdb95 carry them) go, with their nets
 source $::env(AFT_FLOW)/scripts/scan_ties.tcl
@@ -88,40 +138,87 @@ if { [env_var_exists_and_non_empty ECO_SLEW_SPLIT] } {
   slew_split {*}$::env(ECO_SLEW_SPLIT)
 }
 
-# Repair with the routed parasitics: only new and resized cells may move
-remove_fillers
-source $::env(FASTROUTE_TCL)
-source_env_var_if_exists PRE_GLOBAL_ROUTE_TCL
-global_route -start_incremental
-# Sign-off's slew limit was missed by 1%: repair to 5% inside it
-repair_design -slew_margin 5 -cap_margin 5
-# A few ps of setup margin, since the flow's extraction and sign-off's differ
+# ECO_PORT_SKEW gives the fraction of the period, radius (um) and registers
+# a leaf that port_skew_fix takes
+if { [env_var_exists_and_non_empty ECO_PORT_SKEW] } {
+  port_skew_fix {*}$::env(ECO_PORT_SKEW)
+}
+
+# ECO_PORT_BUFFERS: input ports that reach a register's pin with no buffer
+# get one beside the port: "PORT CELL ..."
+if { [env_var_exists_and_non_empty ECO_PORT_BUFFERS] } {
+  set index 0
+  set dbu [$block getDbUnitsPerMicron]
+  foreach {port cell} $::env(ECO_PORT_BUFFERS) {
+    set bterm [$block findBTerm $port]
+    if { $bterm == "NULL" } {
+      utl::error FLW 978 "ECO_PORT_BUFFERS names $port, which the block doesn't have."
+    }
+    set box [$bterm getBBox]
+    set px [expr { ([$box xMin] + [$box xMax]) / 2.0 / $dbu }]
+    set py [expr { ([$box yMin] + [$box yMax]) / 2.0 / $dbu }]
+    set loads [get_pins -of_objects [get_nets [[$bterm getNet] getName]] -filter "direction==input"]
+    if { $loads == {} } {
+      utl::error FLW 980 "Input $port drives no pin."
+    }
+    insert_buffer -buffer_cell $cell -load_pins $loads -location [list $px $py] \
+      -buffer_name portbuf_$index -net_name portbuf_net_$index
+    incr index
+    utl::info FLW 979 "Input $port buffered with $cell ahead of [llength $loads] loads."
+  }
+}
+place_changed $block $before
+
+# Parasitics for the repair: the placement estimate (Steiner trees) for every
+# net that the edits above made or changed, sign-off's extraction
+# (ECO_SPEF_DIR) or the flow's for the rest. The repair then estimates each
+# net that it changes in the same way; timed with no wire, as read_spef alone
+# leaves them, its new nets had come out 600 ps optimistic. The global
+# router's estimate can't serve: its routes read back from the routed
+# database don't reach some SRAM pins (RSZ-0074 in repair_design).
+estimate_parasitics -placement
+set drop [open $::env(RESULTS_DIR)/eco_changed_nets.txt w]
+foreach name [dict keys [touched_nets $block $before]] {
+  puts $drop $name
+}
+close $drop
+foreach corner $::env(CORNERS) {
+  if { [env_var_exists_and_non_empty ECO_SPEF_DIR] } {
+    set spef $::env(ECO_SPEF_DIR)/[dict get {slow SS typical TT fast FF} $corner].spef
+  } else {
+    set spef $::env(RESULTS_DIR)/eco_before.spef
+  }
+  set keep $::env(RESULTS_DIR)/eco_keep_$corner.spef
+  exec python3 [file dirname [info script]]/spef_keep.py $spef $keep \
+    $::env(RESULTS_DIR)/eco_changed_nets.txt >@ stdout
+  read_spef -corner $corner $keep
+  file delete $keep
+}
+report_slack "edits"
+
+# Repair: sign-off's slew limit was missed by 1%, so to 5% inside it, and a
+# few ps of setup margin, since the flow's extraction and sign-off's differ.
 # ECO_SETUP_ARGS: the top's run takes -skip_buffer_removal, since removing a
 # buffer in front of a slice's pins crashed repair_timing (signal 11 in
 # stitchTrees)
+repair_design -slew_margin 5 -cap_margin 5
 set setup_args {}
 if { [env_var_exists_and_non_empty ECO_SETUP_ARGS] } {
   set setup_args $::env(ECO_SETUP_ARGS)
 }
 repair_timing -setup -setup_margin 5 -repair_tns 100 {*}$setup_args
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
+report_slack "repair"
+report_checks -path_delay max -group_path_count 5 -digits 1 -format end
+report_checks -path_delay min -group_path_count 5 -digits 1 -format end
 
-set changed {}
-set locked {}
+place_changed $block $before
+set changed 0
 foreach inst [$block getInsts] {
   set name [$inst getName]
-  if { [dict exists $before $name] && [lindex [dict get $before $name] 0] == [[$inst getMaster] getName] } {
-    if { [$inst getPlacementStatus] == "PLACED" } {
-      $inst setPlacementStatus LOCKED
-      lappend locked $inst
-    }
-  } elseif { ![$inst isFixed] } {
-    lappend changed $inst
+  if { ![dict exists $before $name] || [lindex [dict get $before $name] 0] != [[$inst getMaster] getName] } {
+    incr changed
   }
-}
-detailed_placement
-foreach inst $locked {
-  $inst setPlacementStatus PLACED
 }
 
 # Power grid again from PDN_TCL when ECO_REGRID is set. Only the layers
@@ -136,21 +233,16 @@ if { [env_var_exists_and_non_empty ECO_REGRID] } {
 }
 
 # Wires of every net on a new, resized or moved cell go, so the router
-# reaches the new pins
-set nets {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if { [dict exists $before $name] } {
-    lassign [dict get $before $name] master location
-    if { $master == [[$inst getMaster] getName] && $location == [$inst getLocation] } {
-      continue
+# reaches the new pins, and those of the nets in ECO_REROUTE_NETS, which an
+# earlier run of the router left with a pin not visited
+set nets [touched_nets $block $before]
+if { [env_var_exists_and_non_empty ECO_REROUTE_NETS] } {
+  foreach name $::env(ECO_REROUTE_NETS) {
+    set net [$block findNet $name]
+    if { $net == "NULL" } {
+      utl::error FLW 986 "ECO_REROUTE_NETS names $name, which the block doesn't have."
     }
-  }
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if { $net != "NULL" && ![$net isSpecial] } {
-      dict set nets [$net getName] $net
-    }
+    dict set nets $name $net
   }
 }
 set destroyed 0
@@ -161,14 +253,35 @@ dict for {name net} $nets {
     incr destroyed
   }
 }
-utl::info FLW 972 "[llength $changed] new or resized cells, [dict size $nets] nets touched,\
+utl::info FLW 972 "$changed new or resized cells, [dict size $nets] nets touched,\
   $destroyed wires removed."
+
+# The global router routes the touched nets again. It is kept out of the
+# edits and the repair: open during them, it stopped repair_timing at its
+# first move with GRT-0703 (no segment reaching a pin) once the repair
+# estimated wires by placement. A pin taken off its net and put back marks
+# each touched net for the router.
+source $::env(FASTROUTE_TCL)
+source_env_var_if_exists PRE_GLOBAL_ROUTE_TCL
+global_route -start_incremental
+dict for {name net} $nets {
+  set iterm [lindex [$net getITerms] 0]
+  if { $iterm != "" } {
+    $iterm disconnect
+    $iterm connect $net
+  }
+}
 global_route -end_incremental
 global_connect
 
 set route_args [list -output_drc $::env(REPORTS_DIR)/6_0_eco_drc.rpt -verbose 1]
 if { [env_var_exists_and_non_empty DETAILED_ROUTE_END_ITERATION] } {
   lappend route_args -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION)
+}
+if { [env_var_exists_and_non_empty ECO_DRY_RUN] } {
+  # Repair and global route only, for a look at the figures
+  write_db $::env(RESULTS_DIR)/6_0_eco_grt.odb
+  exit
 }
 detailed_route {*}$route_args
 check_antennas

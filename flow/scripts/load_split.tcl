@@ -177,3 +177,179 @@ proc slew_split { limit reach radius buffer } {
     with $groups new buffers."
   return $groups
 }
+
+# Port registers: a register whose data pins an input reaches, or whose
+# output reaches an output, through logic alone
+proc port_registers { } {
+  set insts {}
+  foreach pin [concat [get_fanout -from [all_inputs -no_clocks] -endpoints_only -flat] \
+                 [get_fanin -to [all_outputs] -startpoints_only -flat]] {
+    set iterm [sta::sta_to_db_pin $pin]
+    if { $iterm == "NULL" } {
+      continue
+    }
+    set inst [$iterm getInst]
+    set master [$inst getMaster]
+    if { [$master isSequential] && ![string match ICG* [$master getName]] } {
+      dict set insts [$inst getName] $inst
+    }
+  }
+  return [dict values $insts]
+}
+
+# The net that a clock leaf hangs from, through buffers and inverters, and
+# whether the leaf is inverted: a register may only move between leaves of
+# one branch
+proc clock_branch { net } {
+  set parity 0
+  for { set depth 0 } { $depth < 64 } { incr depth } {
+    set driver NULL
+    foreach iterm [$net getITerms] {
+      if { [$iterm isOutputSignal] } {
+        set driver $iterm
+      }
+    }
+    if { $driver == "NULL" } {
+      return [list [$net getName] $parity]
+    }
+    set inst [$driver getInst]
+    set master [[$inst getMaster] getName]
+    if { ![string match BUF* $master] && ![string match INV* $master] } {
+      return [list [$net getName] $parity]
+    }
+    if { [string match INV* $master] } {
+      set parity [expr { 1 - $parity }]
+    }
+    set input NULL
+    foreach iterm [$inst getITerms] {
+      if { [$iterm isInputSignal] } {
+        set input [$iterm getNet]
+      }
+    }
+    if { $input == "NULL" } {
+      return [list [$net getName] $parity]
+    }
+    set net $input
+  }
+  return [list [$net getName] $parity]
+}
+
+# Port skew: a port register whose clock arrives more than FRACTION of its
+# clock's period from the mean of that clock's port registers moves to the
+# nearest leaf of its own branch, within RADIUS (um) of it, whose registers
+# clock within half that of the mean. A leaf takes at most PER_LEAF moved
+# registers, so that its slew holds. The nets that change are left in
+# ::eco_extra_nets.
+proc port_skew_fix { fraction radius per_leaf } {
+  global eco_extra_nets
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  # Every register clock pin: its clock, arrival (ps), leaf net and place
+  set clk_pins {}
+  set leaf_arrivals {}
+  foreach pin [get_pins -hierarchical */CLK] {
+    set iterm [sta::sta_to_db_pin $pin]
+    if { $iterm == "NULL" || [$iterm getNet] == "NULL" } {
+      continue
+    }
+    set inst [$iterm getInst]
+    if { ![[$inst getMaster] isSequential] || [string match ICG* [[$inst getMaster] getName]] } {
+      continue
+    }
+    set arrival [get_property $pin arrival_max_rise]
+    set clocks [get_property $pin clocks]
+    if { $arrival == "" || [llength $clocks] != 1 } {
+      continue
+    }
+    set clock [get_property [lindex $clocks 0] name]
+    lassign [$inst getLocation] x y
+    dict set clk_pins [$inst getName] [list $clock $arrival $iterm \
+      [expr { $x / double($dbu) }] [expr { $y / double($dbu) }]]
+    dict lappend leaf_arrivals [[$iterm getNet] getName] $arrival
+  }
+  # Leaf nets with their branch, mean arrival and driver's place
+  set leaves {}
+  dict for {name arrivals} $leaf_arrivals {
+    set net [$block findNet $name]
+    set driver NULL
+    foreach iterm [$net getITerms] {
+      if { [$iterm isOutputSignal] } {
+        set driver $iterm
+      }
+    }
+    if { $driver == "NULL" } {
+      continue
+    }
+    set sum 0.0
+    foreach a $arrivals {
+      set sum [expr { $sum + $a }]
+    }
+    lassign [[$driver getInst] getLocation] x y
+    dict set leaves $name [list [clock_branch $net] [expr { $sum / [llength $arrivals] }] \
+      [expr { $x / double($dbu) }] [expr { $y / double($dbu) }] $net]
+  }
+
+  set ports {}
+  foreach inst [port_registers] {
+    if { [dict exists $clk_pins [$inst getName]] } {
+      lassign [dict get $clk_pins [$inst getName]] clock arrival iterm x y
+      dict lappend ports $clock [list [$inst getName] $arrival $iterm $x $y]
+    }
+  }
+  set moved 0
+  set missed 0
+  set taken {}
+  dict for {clock items} $ports {
+    set limit [expr { $fraction * [get_property [get_clocks $clock] period] }]
+    set sum 0.0
+    foreach item $items {
+      set sum [expr { $sum + [lindex $item 1] }]
+    }
+    set mean [expr { $sum / [llength $items] }]
+    set over 0
+    foreach item $items {
+      lassign $item name arrival iterm x y
+      if { abs($arrival - $mean) <= $limit } {
+        continue
+      }
+      incr over
+      set net [$iterm getNet]
+      set branch [clock_branch $net]
+      set best ""
+      set best_d $radius
+      dict for {leaf info} $leaves {
+        lassign $info leaf_branch leaf_mean lx ly leaf_net
+        if { $leaf_branch != $branch || abs($leaf_mean - $mean) > $limit / 2.0 } {
+          continue
+        }
+        if { [dict exists $taken $leaf] && [dict get $taken $leaf] >= $per_leaf } {
+          continue
+        }
+        set d [expr { abs($lx - $x) + abs($ly - $y) }]
+        if { $d <= $best_d } {
+          set best $leaf
+          set best_d $d
+        }
+      }
+      if { $best == "" } {
+        incr missed
+        utl::info FLW 982 [format "Port register %s (%s) at %.1f ps, mean %.1f: no leaf of its\
+          branch within %.0f um with room clocks near the mean." $name $clock $arrival $mean $radius]
+        continue
+      }
+      set new_net [lindex [dict get $leaves $best] 4]
+      lappend eco_extra_nets [$net getName] $best
+      dict incr taken $best
+      $iterm disconnect
+      $iterm connect $new_net
+      incr moved
+      utl::info FLW 983 [format "Port register %s (%s) at %.1f ps, mean %.1f: moved to %s\
+        (%.1f ps, %.1f um away)." $name $clock $arrival $mean $best \
+        [lindex [dict get $leaves $best] 1] $best_d]
+    }
+    utl::info FLW 981 [format "Clock %s: %d port registers, mean arrival %.1f ps, %d over %.1f ps." \
+      $clock [llength $items] $mean $over $limit]
+  }
+  utl::info FLW 984 "Port registers moved to another leaf: $moved; left: $missed."
+  return $moved
+}
