@@ -256,22 +256,24 @@ dict for {name net} $nets {
 utl::info FLW 972 "$changed new or resized cells, [dict size $nets] nets touched,\
   $destroyed wires removed."
 
-# The global router routes the touched nets again. It is kept out of the
-# edits and the repair: open during them, it stopped repair_timing at its
-# first move with GRT-0703 (no segment reaching a pin) once the repair
-# estimated wires by placement. A pin taken off its net and put back marks
-# each touched net for the router.
+# A new global route of every net gives each new and changed net its
+# guides; the detailed router keeps the wires of the rest. The incremental
+# global router can't serve here: it leaves a net that was made outside its
+# session without a route or guide (441 such nets came out open in ECO 3's
+# first route), and open during the repair it stopped repair_timing with
+# GRT-0703 where the routes that it read back from the routed database don't
+# reach the SRAMs' pins.
 source $::env(FASTROUTE_TCL)
 source_env_var_if_exists PRE_GLOBAL_ROUTE_TCL
-global_route -start_incremental
-dict for {name net} $nets {
-  set iterm [lindex [$net getITerms] 0]
-  if { $iterm != "" } {
-    $iterm disconnect
-    $iterm connect $net
-  }
+set pin_args {}
+append_env_var pin_args VIA_IN_PIN_MIN_LAYER -via_in_pin_bottom_layer 1
+append_env_var pin_args VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer 1
+pin_access {*}$pin_args
+set grt_args {-congestion_iterations 30 -congestion_report_iter_step 5 -verbose}
+if { [env_var_exists_and_non_empty GLOBAL_ROUTE_ARGS] } {
+  set grt_args $::env(GLOBAL_ROUTE_ARGS)
 }
-global_route -end_incremental
+global_route -congestion_report_file $::env(REPORTS_DIR)/6_0_eco_congestion.rpt {*}$grt_args
 global_connect
 
 set route_args [list -output_drc $::env(REPORTS_DIR)/6_0_eco_drc.rpt -verbose 1]
