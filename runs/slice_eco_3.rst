@@ -36,3 +36,48 @@ The first run of ECO 4 stopped after 40 minutes of detailed routing on two nets 
   [ERROR DRT-0206] checkConnectivity error.
 
 ``ECO_REROUTE_NETS`` takes their wires off as well, as for DRT-1231 in the note on closing, and the run was started again with them.
+
+The detailed route then ended with no markers (6,740 after the first pass, on eight threads beside the top's ECO). OpenRCX read::
+
+  [INFO FLW-0971] after, slow: setup -33.7 ps, hold 1.1 ps
+  [INFO FLW-0971] after, fast: setup 247.9 ps, hold -5.0 ps
+
+Sign-off
+--------
+
+The whole sign-off run (``signoff run signoff/aft_slice.toml -j 5 -D work=build/aft_slice_r3_eco4 --out build/signoff/slice_eco4 --record``) agreed with OpenRCX on timing:
+
+===========================  ========================  ==========================================
+figure                       route 3                   ECO 4
+===========================  ========================  ==========================================
+setup at SS                  -50.5 ps, 285 endpoints   -33.7 ps, 92 endpoints, 0.943 ns in all
+hold at FF                   -3.2 ps (shift, SS)       -5.0 ps, 25 endpoints (SI pins of records)
+pins over 320 ps at SS       4                         0 (electrical passes)
+clock slew at TT             83 ps at 171 pins         71.8 ps at 7 pins
+scan_in[0] without a buffer  fails                     passes
+open nets                    0                         13
+DRC and routing checks       pass                      fail (wires without patches)
+===========================  ========================  ==========================================
+
+::
+
+  fail setup/func/SS: -0.033723 ns (at least 0), append1_record[3]$_DFF_P_/QN to u_port_records/stage1_tail[4]$_DFF_P_/D; 92 of 16903 endpoints miss, by 0.943 ns in all
+  fail hold/func/FF: -0.004963 ns (at least 0), u_port_records/gen_record[25].record_size[8]$_DFF_P_/QN to u_port_records/gen_record[25].record_size[9]$_DFF_P_/SI; 25 of 16903 endpoints miss, by 0.0558 ns in all
+  fail slew/func/TT: 71.837 ps (at most 60), u_port_records/gen_record[1].record_base[1]$_DFF_P_/CLK; 7 of 7757 pins over
+  fail opens: 13 of 68283 nets open: u_port_records/net26033 (u_port_records/place26040/A on M1 at 60.193 132.498 um does not reach u_port_records/place26042/Y), ...
+  fail gds/wires: 3 wires, vias or pins of the database are missing from the GDS: on M2 at 46.734 4.437 um, on M2 at 70.674 110.277 um, on M2 at 9.114 148.077 um
+
+The repair's own figures (+5.0 ps setup) were 39 ps better than the routed result on the tail selects: the nets that it changed there were timed by placement estimate, and came out longer once routed. The hold misses are SI pins of registers whose clock leaf the ECO split.
+
+Its DRC and routing checks failed where route 3's had passed, on nets all over the block, most of which the ECO did not touch::
+
+  fail rules/Min_Area/M2: 17986 in .../routing/violations.txt: _0001_ at 19.161 88.335 um, ...
+  fail rules/Corner_Spacing/M3: 6506 in .../routing/violations.txt: ...
+  fail rule/V1.M2.EN.2: 15079 of 'enclosure of V1 by M2 on one side : 5nm' ...
+  note: no wire has a patch: extract_parasitics drops them, so write the database and the DEF before it
+
+The ECO stage wrote its database after its own extraction (``read_parasitics after``), which took the patches off every wire. The stage now writes the database, its SDC and the final SDC before that extraction. The top's ECO 2 was written in the same way and is no candidate either.
+
+The 13 open nets are none that the ECO touched. Each has guides and a wire in the database, and the detailed router ended with no connectivity error. Read in the database, the four checked had 10 to 89 guides and a wire each. They may have the same cause as the markers; that was not shown in this session. ECO 4's database is therefore no candidate for sign-off, although its timing is the best of the slice's runs. The slice's views for the top were written from it (``make slice-abstract SLICE_WORK=build/aft_slice_r3_eco4``).
+
+Next: ECO 4 again with the database written before the extraction, then a second round on its sign-off parasitics, with the open nets' wires taken off (``ECO_REROUTE_NETS``), and a larger setup margin on the changed nets than the 5 ps used here.

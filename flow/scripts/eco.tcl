@@ -291,11 +291,16 @@ filler_placement $::env(FILL_CELLS)
 global_connect
 check_placement
 
+# The database is written ahead of the extraction, which drops the wires'
+# patches. Slice ECO 4, written after it, had no patch on any wire, and
+# sign-off's routing check read 17,986 M2 minimum-area markers and some
+# 10,600 corner-spacing markers; its 13 open nets may have the same cause.
+write_db $::env(RESULTS_DIR)/6_1_fill.odb
+write_sdc -no_timestamp $::env(RESULTS_DIR)/6_1_fill.sdc
+file copy -force $::env(RESULTS_DIR)/6_1_fill.sdc $::env(RESULTS_DIR)/6_final.sdc
+
 read_parasitics after
 report_slack "after"
 report_checks -path_delay max -group_path_count 5 -digits 1 -format end
 report_checks -path_delay min -group_path_count 5 -digits 1 -format end
 
-write_db $::env(RESULTS_DIR)/6_1_fill.odb
-write_sdc -no_timestamp $::env(RESULTS_DIR)/6_1_fill.sdc
-file copy -force $::env(RESULTS_DIR)/6_1_fill.sdc $::env(RESULTS_DIR)/6_final.sdc

@@ -4,7 +4,7 @@ The atomic flow tracker sits beside the scheduler of a server processor's hardwa
 
 ![aft_top routed, with the four slices along the south and the M8 and M9 grid](runs/aft_top_route.png)
 
-The design is **not signed off**. The RTL is frozen at commit 7ff08cc (one later change, for a failing gate-level test, is named in its commit), with outlines of 117.342 x 190.62 um a slice and 508.302 x 254.07 um for the top, set from areas measured in the flow. Both levels are routed to GDS with no router markers (slice route 3 and top route 3, built from commit b5a87e3 with the stage changes named in their run records), and the sign-off command has run whole on each. The slice passes every check but four: setup misses by 50.5 ps at SS on the port records' tail selects, one scan input misses hold by 3.2 ps, four pins exceed the slew limit by 3 ps, and clock slew behind the record clock gates reaches 83 ps at TT against 60. The top, timed against the routed slice's views, misses hold by 61 ps from the slices' outputs (its tree was balanced to the slice's clock-tree views), setup by 40 ps into a slice scan input, slew at 250 pins, port skew, its size ceiling, and IR drop (25.7% on VSS with route 3's grid). An ECO stage (`make slice-eco`, `make top-eco`) repairs a routed level on sign-off's own parasitics. It also splits long clock leaves and long broadcast nets, removes unloaded tie cells, and at the top builds the power grid again. On the slice (ECO 1) it routed clean, but its repair timed the nets that it added with no wire, and OpenRCX then read -114 ps setup, so the slice stays at route 3 (run record "aft_slice ECO 1 and 2"). The top's grid now has M8 and M9 straps 1 um apart, and the IR analysis takes each bump's 20 um pad over every strap under it. Built into top route 3's database, that grid passes the IR check alone at 1.33% on VDD and 1.35% on VSS, but no routed top with it has had a whole sign-off run. The picture shows the routed top (top route 3). The open items stand in `signoff/pending`.
+The design is **not signed off**. The RTL is frozen at commit 7ff08cc (one later change, for a failing gate-level test, is named in its commit), with outlines of 117.342 x 190.62 um a slice and 508.302 x 254.07 um for the top, set from areas measured in the flow. Both levels are routed to GDS with no router markers (slice route 3 and top route 3, built from commit b5a87e3 with the stage changes named in their run records), and the sign-off command has run whole on each. The slice passes every check but four: setup misses by 50.5 ps at SS on the port records' tail selects, one scan input misses hold by 3.2 ps, four pins exceed the slew limit by 3 ps, and clock slew behind the record clock gates reaches 83 ps at TT against 60. The top, timed against the routed slice's views, misses hold by 61 ps from the slices' outputs (its tree was balanced to the slice's clock-tree views), setup by 40 ps into a slice scan input, slew at 250 pins, port skew, its size ceiling, and IR drop (25.7% on VSS with route 3's grid). An ECO stage (`make slice-eco`, `make top-eco`) repairs a routed level on sign-off's own parasitics. It also splits long clock leaves and long broadcast nets, removes unloaded tie cells, and at the top builds the power grid again. Its repair now reads sign-off's SPEF for the nets that it leaves alone and placement estimates for those that it changes, and a plain global route after the repair gives the new nets their guides. Slice ECO 4, built that way, had a whole sign-off run: setup -33.7 ps (from -50.5), hold -5.0 ps at FF, clock slew 71.8 ps at 7 pins (from 83 at 171), no slew or port-buffer miss; but its database was written after the stage's own extraction, which drops the wires' patches, and sign-off's DRC, routing and LVS checks failed on it (17,986 minimum-area markers, 13 open nets). Top ECO 2 read -0.4 ps setup and +4.8 ps hold at FF in the flow's own extraction, with the same fault, and was not run through sign-off. The stage now writes the database before its extraction; no run of it has been made since, so both levels' sign-off records stay at route 3 for DRC and LVS (run records "aft_slice ECO 3 and 4", "aft_top ECO 2"). The top's grid now has M8 and M9 straps 1 um apart, and the IR analysis takes each bump's 20 um pad over every strap under it. Built into top route 3's database, that grid passes the IR check alone at 1.33% on VDD and 1.35% on VSS, but no routed top with it has had a whole sign-off run. The picture shows the routed top (top route 3). The open items stand in `signoff/pending`.
 
 ## Targets and results
 
@@ -18,15 +18,15 @@ The design is **not signed off**. The RTL is frozen at commit 7ff08cc (one later
 | mutants caught (all, control) | 85%, 70% | top: both bars met (CI, commit 30dd2c7); slice: 29 of 30 and 19 of 20 | slice: `--only mutants` on the bench of commit 6ed2be4 |
 | line and branch coverage | 90% | met at both levels | whole sign-off runs of slice route 3 and top route 3 |
 | gate-level simulation | every bench run passes | slice: every run of the synthesized and routed netlists passes (24 of 25 items, the 25th a stale pending row) | whole sign-off run of slice route 3 |
-| slice timing at SS | 0 | setup -50.5 ps (285 endpoints), hold -3.2 ps; ECO 1 read -114 ps after routing (OpenRCX, not signed off) | whole sign-off run of slice route 3; run record "aft_slice ECO 1 and 2" |
-| top timing at SS | 0 | setup -40.2 ps, hold -60.8 ps (-37.6 ps at FF) against the routed slice views; flat timing of both levels -61.1 ps setup and -62.7 ps hold | whole sign-off run of top route 3, `scripts/flat_timing/flat_timing.py` |
+| slice timing at SS | 0 | route 3: setup -50.5 ps (285 endpoints), hold -3.2 ps; ECO 4: setup -33.7 ps (92 endpoints), hold -5.0 ps at FF, on a database that fails DRC and LVS | whole sign-off runs of slice route 3 and slice ECO 4 (commit 6055589) |
+| top timing at SS | 0 | route 3: setup -40.2 ps, hold -60.8 ps (-37.6 ps at FF) against the routed slice views; ECO 2: -0.4 ps setup, +4.8 ps hold at FF in the flow's OpenRCX (not signed off); flat timing of both levels -61.1 ps setup and -62.7 ps hold | whole sign-off run of top route 3, `scripts/flat_timing/flat_timing.py` |
 | SLVT instances | none | none in either level's synthesized netlist or routed database | `scripts/check_slvt.py` on slice route 3 and top route 3 |
 | slice cells (planned 24,000; limit file 48,000) | at most 72,000 synthesized | 63,235 | flow synthesis of slice route 3 |
 | top cells (planned 15,000; limit file 30,000) | at most 45,000 synthesized | 50,128 at synthesis, 47,041 by sign-off's count (miss) | flow synthesis and sign-off of top route 3 |
 | slice utilization | 54% | 54.2% routed, fill and decaps aside (with 15,625 unloaded tie cells that later commits remove) | `scripts/check_floorplan.py` on slice route 3 |
 | top outline | 2:1, channels at most 12 um | 508.302 x 254.07 um (2.001:1), channels 11.83 um, slices on the site grid | `scripts/check_floorplan.py` on top route 3 |
 | uncertainty, port budgets, derates | as in the limits files | met by the constraints | `signoff run --early`, CI |
-| DRC, LVS, antenna, equivalence | sign-off | all pass at the slice; LVS, antenna and equivalence pass at the top, whose DRC was still running at the end of the session (not judged) | whole sign-off runs of slice route 3 and top route 3 |
+| DRC, LVS, antenna, equivalence | sign-off | all pass at slice route 3 (slice ECO 4 fails DRC and LVS: wires without patches); LVS, antenna and equivalence pass at the top, whose DRC was still running at the end of the session (not judged) | whole sign-off runs of slice route 3 and top route 3 |
 
 ## Using it
 
