@@ -28,7 +28,7 @@ TOP_WORK   = $(AFT_ROOT)/build/aft_top
 SLICE_RESULTS = $(SLICE_WORK)/results/asap7/aft_slice/base
 TOP_RESULTS   = $(TOP_WORK)/results/asap7/aft_top/base
 
-.PHONY: slice-eco top-eco
+.PHONY: slice-eco top-eco slice-vt top-vt
 .PHONY: kit slice-synth slice-floorplan slice-place slice-cts slice-grt slice-route slice-finish \
         slice-abstract slice-report top-synth top-floorplan top-place top-cts top-grt top-route \
         top-finish top-report ci-flow top-synth-ci
@@ -108,6 +108,39 @@ slice-eco: kit
 
 top-eco: kit
 	$(call eco,aft_top,$(TOP_CPUS),$(TOP_ECO_WORK),$(TOP_ECO_SOURCE),$(AFT_ROOT)/constraints/aft_top_func.sdc,$(TOP_ECO_CLOCK_SPLIT),$(TOP_ECO_REGRID),$(TOP_ECO_SLEW_SPLIT),$(TOP_ECO_SETUP_ARGS),$(TOP_ECO_PORT_BUFFERS),$(TOP_ECO_PORT_SKEW))
+
+# Threshold-voltage ECO on a routed level (flow/scripts/vt_swap.tcl): RVT and
+# LVT cells of one footprint swap with no wire touched, timed on sign-off's
+# extraction of the source at SS, TT and FF. $(call vt,LEVEL,CPUS,VT_WORK,SOURCE_RESULTS,SDC)
+define vt
+mkdir -p $(3)/results/asap7/$(1)/base
+cp $(AFT_ROOT)/flow/scripts/vt_swap.tcl $(3)/
+for file in 1_2_yosys.v 1_synth.sdc scan_chains.txt clock_period.txt mem.json; do \
+	if [ -f $(4)/$$file ]; then cp $(4)/$$file $(3)/results/asap7/$(1)/base/; fi; \
+done
+$(call orfs,$(1),$(2),$(3)) run CORNERS="slow typical fast" VT_SOURCE=$(4) VT_SDC_FILES=$(5) \
+	VT_SPEF_DIR=$(VT_SPEF_DIR) VT_SETUP_MARGIN=$(VT_SETUP_MARGIN) VT_HOLD_MARGIN=$(VT_HOLD_MARGIN) \
+	VT_SETUP_GUARD=$(VT_SETUP_GUARD) VT_DRY_RUN=$(VT_DRY_RUN) RUN_SCRIPT=$(3)/vt_swap.tcl RUN_LOG_NAME_STEM=6_0_vt
+$(if $(VT_DRY_RUN),,$(call orfs,$(1),$(2),$(3)) do-6_report do-gds)
+endef
+
+# VT_SPEF_DIR: the sign-off run's parasitics folder of the source database.
+# Margins in ps: paths under VT_SETUP_MARGIN get LVT; a hold path under
+# VT_HOLD_MARGIN gets RVT on a cell with over VT_SETUP_GUARD of setup slack.
+VT_SPEF_DIR     ?=
+VT_SETUP_MARGIN ?= 10
+VT_HOLD_MARGIN  ?= 3
+VT_SETUP_GUARD  ?= 30
+VT_DRY_RUN      ?=
+SLICE_VT_SOURCE ?= $(SLICE_ECO_WORK)/results/asap7/aft_slice/base
+SLICE_VT_WORK   ?= $(SLICE_ECO_WORK)_vt
+TOP_VT_SOURCE   ?= $(TOP_ECO_WORK)/results/asap7/aft_top/base
+TOP_VT_WORK     ?= $(TOP_ECO_WORK)_vt
+slice-vt: kit
+	$(call vt,aft_slice,$(SLICE_CPUS),$(SLICE_VT_WORK),$(SLICE_VT_SOURCE),$(AFT_ROOT)/constraints/aft_slice_func.sdc)
+
+top-vt: kit
+	$(call vt,aft_top,$(TOP_CPUS),$(TOP_VT_WORK),$(TOP_VT_SOURCE),$(AFT_ROOT)/constraints/aft_top_func.sdc)
 
 # Views of the placed slice for the top, one corner a session. This and the
 # report targets read what the stage targets left, and rebuild nothing.
