@@ -121,7 +121,7 @@ done
 $(call orfs,$(1),$(2),$(3)) run CORNERS="slow typical fast" VT_SOURCE=$(4) VT_SDC_FILES=$(5) \
 	VT_SPEF_DIR=$(VT_SPEF_DIR) VT_SETUP_MARGIN=$(VT_SETUP_MARGIN) VT_HOLD_MARGIN=$(VT_HOLD_MARGIN) \
 	VT_SETUP_GUARD=$(VT_SETUP_GUARD) VT_DRY_RUN=$(VT_DRY_RUN) RUN_SCRIPT=$(3)/vt_swap.tcl RUN_LOG_NAME_STEM=6_0_vt
-$(if $(VT_DRY_RUN),,$(call orfs,$(1),$(2),$(3)) do-6_report do-gds)
+$(if $(VT_DRY_RUN)$(VT_NO_FINISH),,$(call orfs,$(1),$(2),$(3)) do-6_report do-gds)
 endef
 
 # VT_SPEF_DIR: the sign-off run's parasitics folder of the source database.
@@ -132,6 +132,9 @@ VT_SETUP_MARGIN ?= 10
 VT_HOLD_MARGIN  ?= 3
 VT_SETUP_GUARD  ?= 30
 VT_DRY_RUN      ?=
+# VT_NO_FINISH = 1 writes the database without the final report and GDS,
+# for a later ECO stage that starts from it
+VT_NO_FINISH    ?=
 SLICE_VT_SOURCE ?= $(SLICE_ECO_WORK)/results/asap7/aft_slice/base
 SLICE_VT_WORK   ?= $(SLICE_ECO_WORK)_vt
 TOP_VT_SOURCE   ?= $(TOP_ECO_WORK)/results/asap7/aft_top/base

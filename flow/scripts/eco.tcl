@@ -56,14 +56,29 @@ report_slack "before"
 report_checks -path_delay max -group_path_count 5 -digits 1 -format end
 report_checks -path_delay min -group_path_count 5 -digits 1 -format end
 
-# Cells as they stand, to tell the new and changed ones afterwards
+# Cells as they stand, with the net on each pin, to tell the new, changed
+# and removed ones afterwards
+proc connections { inst } {
+  set conns {}
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if { $net != "NULL" && ![$net isSpecial] } {
+      lappend conns [[$iterm getMTerm] getName] [$net getName]
+    }
+  }
+  return $conns
+}
 set block [ord::get_db_block]
 set before {}
 foreach inst [$block getInsts] {
-  dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
+  dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [connections $inst]]
 }
 
-# Nets on a new, resized or moved cell, as {name net}
+# Nets on a new, resized, moved or reconnected cell, and the nets that a
+# removed cell was on, as {name net}. The repair swaps the pins of a cell
+# in place (RSZ-0043) and removes buffers (RSZ-0059), whose two nets become
+# one: slice ECOs 4 and 5 left 13 nets open (5 buffers removed, 6 cells with
+# pins swapped) while this looked only at masters and places.
 proc touched_nets { block before } {
   set nets {}
   # Nets whose pins changed with no cell changed (port_skew_fix)
@@ -75,18 +90,36 @@ proc touched_nets { block before } {
       }
     }
   }
+  set present {}
   foreach inst [$block getInsts] {
     set name [$inst getName]
+    dict set present $name 1
+    set conns [connections $inst]
     if { [dict exists $before $name] } {
-      lassign [dict get $before $name] master location
-      if { $master == [[$inst getMaster] getName] && $location == [$inst getLocation] } {
+      lassign [dict get $before $name] master location old_conns
+      if { $master == [[$inst getMaster] getName] && $location == [$inst getLocation] \
+             && $old_conns == $conns } {
         continue
       }
+      # A pin's old net as well as its new one
+      foreach {mterm net_name} $old_conns {
+        set net [$block findNet $net_name]
+        if { $net != "NULL" } {
+          dict set nets $net_name $net
+        }
+      }
     }
-    foreach iterm [$inst getITerms] {
-      set net [$iterm getNet]
-      if { $net != "NULL" && ![$net isSpecial] } {
-        dict set nets [$net getName] $net
+    foreach {mterm net_name} $conns {
+      dict set nets $net_name [$block findNet $net_name]
+    }
+  }
+  dict for {name record} $before {
+    if { ![dict exists $present $name] } {
+      foreach {mterm net_name} [lindex $record 2] {
+        set net [$block findNet $net_name]
+        if { $net != "NULL" } {
+          dict set nets $net_name $net
+        }
       }
     }
   }
