@@ -97,11 +97,20 @@ proc touched_nets { block before } {
     set conns [connections $inst]
     if { [dict exists $before $name] } {
       lassign [dict get $before $name] master location old_conns
-      if { $master == [[$inst getMaster] getName] && $location == [$inst getLocation] \
-             && $old_conns == $conns } {
+      if { $master == [[$inst getMaster] getName] && $location == [$inst getLocation] } {
+        # Same cell in the same place: the nets of the pins that changed, old and new
+        foreach {mterm net_name} [concat $old_conns $conns] {
+          if { [dict exists $old_conns $mterm] && [dict exists $conns $mterm]
+               && [dict get $old_conns $mterm] == [dict get $conns $mterm] } {
+            continue
+          }
+          set net [$block findNet $net_name]
+          if { $net != "NULL" } {
+            dict set nets $net_name $net
+          }
+        }
         continue
       }
-      # A pin's old net as well as its new one
       foreach {mterm net_name} $old_conns {
         set net [$block findNet $net_name]
         if { $net != "NULL" } {
