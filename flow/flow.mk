@@ -111,14 +111,14 @@ top-eco: kit
 
 # Threshold-voltage ECO on a routed level (flow/scripts/vt_swap.tcl): RVT and
 # LVT cells of one footprint swap with no wire touched, timed on sign-off's
-# extraction of the source at SS, TT and FF. $(call vt,LEVEL,CPUS,VT_WORK,SOURCE_RESULTS,SDC)
+# extraction of the source. $(call vt,LEVEL,CPUS,VT_WORK,SOURCE_RESULTS,SDC,CORNERS,SLEW_LIMIT)
 define vt
 mkdir -p $(3)/results/asap7/$(1)/base
 cp $(AFT_ROOT)/flow/scripts/vt_swap.tcl $(3)/
 for file in 1_2_yosys.v 1_synth.sdc scan_chains.txt clock_period.txt mem.json; do \
 	if [ -f $(4)/$$file ]; then cp $(4)/$$file $(3)/results/asap7/$(1)/base/; fi; \
 done
-$(call orfs,$(1),$(2),$(3)) run CORNERS="slow typical fast" VT_SOURCE=$(4) VT_SDC_FILES=$(5) \
+$(call orfs,$(1),$(2),$(3)) run CORNERS="$(6)" VT_SOURCE=$(4) VT_SDC_FILES=$(5) VT_SLEW_LIMIT=$(7) \
 	VT_SPEF_DIR=$(VT_SPEF_DIR) VT_SETUP_MARGIN=$(VT_SETUP_MARGIN) VT_HOLD_MARGIN=$(VT_HOLD_MARGIN) \
 	VT_SETUP_GUARD=$(VT_SETUP_GUARD) VT_DRY_RUN=$(VT_DRY_RUN) RUN_SCRIPT=$(3)/vt_swap.tcl RUN_LOG_NAME_STEM=6_0_vt
 $(if $(VT_DRY_RUN)$(VT_NO_FINISH),,$(call orfs,$(1),$(2),$(3)) do-6_report do-gds)
@@ -139,11 +139,13 @@ SLICE_VT_SOURCE ?= $(SLICE_ECO_WORK)/results/asap7/aft_slice/base
 SLICE_VT_WORK   ?= $(SLICE_ECO_WORK)_vt
 TOP_VT_SOURCE   ?= $(TOP_ECO_WORK)/results/asap7/aft_top/base
 TOP_VT_WORK     ?= $(TOP_ECO_WORK)_vt
+# The top has no typical views of the slice; its slew limit is Liberty's 320 ps
+TOP_VT_SLEW_LIMIT ?= 320
 slice-vt: kit
-	$(call vt,aft_slice,$(SLICE_CPUS),$(SLICE_VT_WORK),$(SLICE_VT_SOURCE),$(AFT_ROOT)/constraints/aft_slice_func.sdc)
+	$(call vt,aft_slice,$(SLICE_CPUS),$(SLICE_VT_WORK),$(SLICE_VT_SOURCE),$(AFT_ROOT)/constraints/aft_slice_func.sdc,slow typical fast,)
 
 top-vt: kit
-	$(call vt,aft_top,$(TOP_CPUS),$(TOP_VT_WORK),$(TOP_VT_SOURCE),$(AFT_ROOT)/constraints/aft_top_func.sdc)
+	$(call vt,aft_top,$(TOP_CPUS),$(TOP_VT_WORK),$(TOP_VT_SOURCE),$(AFT_ROOT)/constraints/aft_top_func.sdc,slow fast,$(TOP_VT_SLEW_LIMIT))
 
 # Views of the placed slice for the top, one corner a session. This and the
 # report targets read what the stage targets left, and rebuild nothing.

@@ -44,10 +44,11 @@ proc report_slack { tag } {
   foreach corner $::env(CORNERS) {
     set line "$tag, $corner:"
     foreach {side word} {max setup min hold} {
-      set ends [find_timing_paths -path_delay $side -corner $corner -group_path_count 1]
+      set ends [find_timing_paths -path_delay $side -corner $corner -group_path_count 1 -sort_by_slack]
       if { $ends == {} } {
         utl::error FLW 996 "No $word path at corner $corner."
       }
+      # One path a group, worst first
       set slack [[lindex $ends 0] slack]
       # OpenSTA gives a path's slack in seconds
       append line [format " %s %.1f ps" $word [expr { $slack * 1e12 }]]
@@ -130,7 +131,50 @@ report_slack "before"
 report_checks -path_delay max -group_path_count 3 -digits 1 -format end
 report_checks -path_delay min -group_path_count 3 -digits 1 -format end
 
+# Slew (VT_SLEW_LIMIT, ps, when set): the driver of every pin over the limit
+# at any corner goes to LVT, whose stronger drive gives a sharper edge; the
+# wire's own share of the slew stays.
 set to_lvt {}
+if { [env_var_exists_and_non_empty VT_SLEW_LIMIT] } {
+  set drivers {}
+  set over 0
+  foreach pin [get_pins -hierarchical *] {
+    if { [sta::is_clock $pin] } {
+      continue
+    }
+    set slew 0
+    foreach property {slew_max_rise slew_max_fall} {
+      set value [get_property $pin $property]
+      if { $value != "" && $value > $slew } {
+        set slew $value
+      }
+    }
+    if { $slew <= $::env(VT_SLEW_LIMIT) } {
+      continue
+    }
+    incr over
+    set net [get_nets -quiet -of_objects $pin]
+    if { $net == {} } {
+      continue
+    }
+    foreach driver [get_pins -quiet -of_objects $net -filter "direction==output"] {
+      set term [sta::sta_to_db_pin $driver]
+      if { $term != "NULL" && ![drives_clock [[$term getInst] getName]] } {
+        dict set drivers [[$term getInst] getName] 1
+      }
+    }
+  }
+  set swapped 0
+  foreach name [lsort [dict keys $drivers]] {
+    if { [swap $name L] } {
+      incr swapped
+      lappend to_lvt $name
+    }
+  }
+  utl::info FLW 997 "Slew: $over pins over $::env(VT_SLEW_LIMIT) ps, $swapped of\
+    [dict size $drivers] drivers to LVT."
+}
+
 for { set pass 1 } { $pass <= 12 } { incr pass } {
   set ends [find_timing_paths -path_delay max -group_path_count 5000 -endpoint_path_count 1 \
     -slack_max $setup_margin -sort_by_slack]
@@ -197,7 +241,7 @@ for { set pass 1 } { $pass <= 12 } { incr pass } {
 report_slack "hold"
 report_checks -path_delay max -group_path_count 5 -digits 1 -format end
 report_checks -path_delay min -group_path_count 5 -digits 1 -format end
-report_check_types -max_slew -max_capacitance -violators
+report_check_types -max_slew -max_capacitance -violators -digits 3
 
 set lvt [llength [lsort -unique $to_lvt]]
 set rvt [llength [lsort -unique $to_rvt]]
