@@ -139,10 +139,13 @@ SLICE_VT_SOURCE ?= $(SLICE_ECO_WORK)/results/asap7/aft_slice/base
 SLICE_VT_WORK   ?= $(SLICE_ECO_WORK)_vt
 TOP_VT_SOURCE   ?= $(TOP_ECO_WORK)/results/asap7/aft_top/base
 TOP_VT_WORK     ?= $(TOP_ECO_WORK)_vt
-# The top has no typical views of the slice; its slew limit is Liberty's 320 ps
+# Slew: Liberty's limit is 320 ps; the slice's drivers go to LVT from 300 ps,
+# since ECO 6's rerouted nets read 348 ps at SS where the repair's estimate
+# had passed them. The top has no typical views of the slice.
+SLICE_VT_SLEW_LIMIT ?= 300
 TOP_VT_SLEW_LIMIT ?= 320
 slice-vt: kit
-	$(call vt,aft_slice,$(SLICE_CPUS),$(SLICE_VT_WORK),$(SLICE_VT_SOURCE),$(AFT_ROOT)/constraints/aft_slice_func.sdc,slow typical fast,)
+	$(call vt,aft_slice,$(SLICE_CPUS),$(SLICE_VT_WORK),$(SLICE_VT_SOURCE),$(AFT_ROOT)/constraints/aft_slice_func.sdc,slow typical fast,$(SLICE_VT_SLEW_LIMIT))
 
 top-vt: kit
 	$(call vt,aft_top,$(TOP_CPUS),$(TOP_VT_WORK),$(TOP_VT_SOURCE),$(AFT_ROOT)/constraints/aft_top_func.sdc,slow fast,$(TOP_VT_SLEW_LIMIT))

@@ -135,6 +135,8 @@ report_checks -path_delay min -group_path_count 3 -digits 1 -format end
 # at any corner goes to LVT, whose stronger drive gives a sharper edge; the
 # wire's own share of the slew stays.
 set to_lvt {}
+# Drivers that the slew step took to LVT stay there in the hold step
+set slew_cells {}
 if { [env_var_exists_and_non_empty VT_SLEW_LIMIT] } {
   set drivers {}
   set over 0
@@ -166,6 +168,7 @@ if { [env_var_exists_and_non_empty VT_SLEW_LIMIT] } {
   }
   set swapped 0
   foreach name [lsort [dict keys $drivers]] {
+    dict set slew_cells $name 1
     if { [swap $name L] } {
       incr swapped
       lappend to_lvt $name
@@ -216,7 +219,7 @@ for { set pass 1 } { $pass <= 12 } { incr pass } {
     set best_slack $setup_guard
     foreach name $cells {
       set inst [$block findInst $name]
-      if { [twin [[$inst getMaster] getName] R] == "" } {
+      if { [twin [[$inst getMaster] getName] R] == "" || [dict exists $slew_cells $name] } {
         continue
       }
       set slack [output_setup_slack $name]
