@@ -1,0 +1,83 @@
+aft_slice ECO 5 and 6, and the threshold-voltage stage
+======================================================
+
+ECO 5: the write order fixed, the open nets not
+-----------------------------------------------
+
+ECO 5 is ECO 4 again (``make slice-eco`` on slice route 3 with the parasitics of its whole sign-off run, eight threads) with the stage writing its database before its own extraction (commit efc459b). It repeated ECO 4 exactly, up to the router::
+
+  [INFO FLW-0971] repair, slow: setup 5.0 ps, hold 27.3 ps
+  [INFO FLW-0971] repair, fast: setup 247.4 ps, hold 8.0 ps
+  [INFO FLW-0972] 557 new or resized cells, 972 nets touched, 544 wires removed.
+  [INFO DRT-0199]   Number of violations = 0.
+  [INFO FLW-0971] after, slow: setup -33.7 ps, hold 1.1 ps
+  [INFO FLW-0971] after, fast: setup 247.9 ps, hold -5.0 ps
+
+Sign-off's timing checks alone (``--only parasitics,slack,clocks``, out folder ``build/signoff/slice_eco5_rc``) read the same 13 nets with no or partial parasitics as on ECO 4::
+
+  fail SS: 13 of 68176 loaded nets have no or partial parasitics (unrouted or open?): u_history/u_write_buffer/_03971_, u_port_records/net25442, ...
+
+So the missing patches were not their cause. Comparing each net's pins in the netlist with the pins in sign-off's SPEF named all 13 (``u_port_records/net25442``: 24 pins, 13 in the SPEF). The repair's own lines give the way in::
+
+  [INFO RSZ-0059] Removed 5 buffers.
+  [INFO RSZ-0043] Swapped pins on 6 instances.
+
+A removed buffer joins two nets into one, and a pin swap moves nets between the pins of a cell that keeps its master and place. The stage told touched nets by master and place alone, so these kept their old wires and got no guide, and the detailed router left them open without a marker. That this is the cause of all 13 is the fit of those lines, not shown net by net. The stage now compares every cell's pins and nets as well, and takes the nets of removed cells (commits 5a2aea4, 4e07c8b).
+
+Threshold-voltage stage
+-----------------------
+
+In the kit's LEF the RVT and LVT flavours of a cell differ only in their implant layers, so swapping them leaves every wire as routed, and sign-off's extraction of the source stays valid. ``make slice-vt`` (``flow/scripts/vt_swap.tcl``) times the routed database on that extraction at SS, TT and FF, swaps to LVT every RVT cell on a setup path under 15 ps, then on each hold path under the margin swaps to RVT the LVT cell with the most setup slack at its output, above a guard. Clock-network cells stay as they are. Its first reading equalled sign-off's to 0.1 ps (ECO 4: -33.7 ps setup at SS, -5.0 ps hold at FF, -2.4 ps at TT).
+
+On ECO 5 (``build/aft_slice_r3_eco5_vt``, written without a final report, to feed ECO 6)::
+
+  [INFO FLW-0992] Setup pass 1: 243 paths under 15 ps, 391 cells to LVT.
+  [INFO FLW-0991] setup, slow: setup 15.0 ps hold 1.1 ps
+  [INFO FLW-0993] Hold pass 1: 53 paths under 3 ps, 53 cells to RVT, 0 with no LVT cell over 30 ps of setup slack.
+  [INFO FLW-0991] hold, fast: setup 254.5 ps hold 2.8 ps
+  [INFO FLW-0994] 399 cells swapped to LVT for setup, 66 to RVT for hold.
+
+ECO 6: every register of a slow leaf behind a buffer
+----------------------------------------------------
+
+ECO 4 left clock slew at TT up to 71.8 ps at 7 registers (60 ps allowed). The split had left the registers within 15 um of the leaf's driver on the driver's net, which still ran to the far groups' buffers: ``gen_record[1].record_base[1]`` sat on the net of ``clkbuf_2_2_0`` with four BUFx4f and one other register. ECO 6 (on ECO 5's threshold-voltage database, with ECO 5's sign-off parasitics, whose wires it shares) split every leaf over 55 ps at SS with a reach of 0, so that each register of such a leaf goes behind a buffer near it, and took the wires off the 13 open nets (``ECO_REROUTE_NETS``)::
+
+  [INFO FLW-0975] Clock leaves over 55.0: 17; split 16, with 33 new buffers.
+  [INFO FLW-0971] repair, fast: setup 254.5 ps, hold 8.1 ps
+  [INFO FLW-0972] 101 new or resized cells, 519 nets touched, 417 wires removed.
+  [INFO DRT-0199]   Number of violations = 0.
+  [INFO FLW-0971] after, slow: setup 0.3 ps, hold -0.0 ps
+  [INFO FLW-0971] after, fast: setup 254.2 ps, hold -12.8 ps
+
+Sign-off's timing checks on it (``build/signoff/slice_eco6_rc``): every net has its parasitics; setup passes in both modes; hold misses by 12.8 ps at FF (6 endpoints), 5.9 ps at TT and 0.04 ps at SS, all on SI pins of the port records; clock slew at TT 64.3 ps at 3 registers (``gen_record[35].record_last[9]``, ``[10]``, ``[2]``), on a leaf that read under 55 ps at SS before the ECO and was not split.
+
+The threshold-voltage stage on ECO 6, on those parasitics (``build/aft_slice_r3_eco6_vt``)::
+
+  [INFO FLW-0991] before, fast: setup 253.6 ps hold -12.8 ps
+  [INFO FLW-0992] Setup pass 1: 91 paths under 15 ps, 163 cells to LVT.
+  [INFO FLW-0993] Hold pass 3: 3 paths under 3 ps, 0 cells to RVT, 3 with no LVT cell over 20 ps of setup slack.
+  [INFO FLW-0991] hold, slow: setup 13.9 ps hold 22.8 ps
+  [INFO FLW-0991] hold, fast: setup 253.6 ps hold -1.3 ps
+  [INFO FLW-0994] 163 cells swapped to LVT for setup, 10 to RVT for hold.
+
+The whole sign-off run on it (``signoff run signoff/aft_slice.toml -j 5 -D work=build/aft_slice_r3_eco6_vt --out build/signoff/slice_eco6_vt --record``, commit 2fe0e21) passed 20 checks, routing, DRC and LVS among them (no net open, no marker in the judged rules on the deck's 48 windows). Routing, DRC, LVS and parasitics failed only on the pending rows that had named ECO 4's faults, which are now removed. What is left::
+
+  fail slew/func/SS: 28 pins over; worst u_port_records/gen_record[60].record_base[9]$_DFF_P_/D 0.3483 ns (at most 0.32), ...
+  fail hold/func/FF: -0.001321 ns (at least 0), u_port_records/gen_record[51].record_base[7]$_DFF_P_/QN to u_port_records/gen_record[51].record_last[0]$_DFF_P_/SI; 1 of 16903 endpoints miss, by 0.001321 ns in all
+  fail slew/func/TT: 64.274 ps (at most 60), u_port_records/gen_record[35].record_last[9]$_DFF_P_/CLK; 3 of 7757 pins over
+
+===========================  ========================  ==========================================
+figure                       ECO 4                     ECO 6 and threshold-voltage stage (vt 2)
+===========================  ========================  ==========================================
+setup at SS                  -33.7 ps, 92 endpoints    +13.9 ps
+hold at FF                   -5.0 ps, 25 endpoints     -1.3 ps, 1 endpoint
+hold at TT                   -2.4 ps                   +10.9 ps
+clock slew at TT             71.8 ps at 7 pins         64.3 ps at 3 pins
+pins over 320 ps at SS       0                         28 (one net, 348 ps)
+open nets                    13                        0
+routing, DRC, LVS            fail                      pass
+===========================  ========================  ==========================================
+
+The slew miss is new: ``u_port_records/_07045_``, an AND2x6 to 29 record bases, was among the nets that ECO 6 rerouted, and the repair's placement estimate had passed it. The stage's threshold-voltage step for slew (commit 53c50c1) took its driver to LVT on vt 2 (``build/aft_slice_r3_eco6_vt3``, not signed off); in the stage's own timing on sign-off's parasitics the net still read 334 ps at 10 pins, so its wire needs a buffer. A run of the stage with a setup guard of 10 ps (``build/aft_slice_r3_eco6_vt2``) found no LVT cell on the hold path with that much setup slack either; its launching register drives the records' tail selects.
+
+The picture ``aft_slice_vt2.png`` is the flow's final image of vt 2.
