@@ -4,7 +4,7 @@ The atomic flow tracker sits beside the scheduler of a server processor's hardwa
 
 ![aft_top routed, with the four slices along the south and the M8 and M9 grid](runs/aft_top_route.png)
 
-The design is **not signed off**. The RTL is frozen at commit 7ff08cc (one later change, for a failing gate-level test, is named in its commit), with outlines of 117.342 x 190.62 um a slice and 508.302 x 254.07 um for the top, set from areas measured in the flow. Both levels are routed to GDS with no router markers (slice route 3 and top route 3, built from commit b5a87e3 with the stage changes named in their run records), and the sign-off command has run whole on each. The slice passes every check but four: setup misses by 50.5 ps at SS on the port records' tail selects, one scan input misses hold by 3.2 ps, four pins exceed the slew limit by 3 ps, and clock slew behind the record clock gates reaches 83 ps at TT against 60. The top, timed against the routed slice's views, misses hold by 61 ps from the slices' outputs (its tree was balanced to the slice's clock-tree views), setup by 40 ps into a slice scan input, slew at 250 pins, port skew, its size ceiling, and IR drop (25.7% on VSS with route 3's grid). An ECO stage (`make slice-eco`, `make top-eco`) repairs a routed level on sign-off's own parasitics. It also splits long clock leaves and long broadcast nets, removes unloaded tie cells, and at the top builds the power grid again. Its repair now reads sign-off's SPEF for the nets that it leaves alone and placement estimates for those that it changes, and a plain global route after the repair gives the new nets their guides. Slice ECO 4, built that way, had a whole sign-off run: setup -33.7 ps (from -50.5), hold -5.0 ps at FF, clock slew 71.8 ps at 7 pins (from 83 at 171), no slew or port-buffer miss; but its database was written after the stage's own extraction, which drops the wires' patches, and sign-off's DRC, routing and LVS checks failed on it (17,986 minimum-area markers, 13 open nets). Top ECO 2 read -0.4 ps setup and +4.8 ps hold at FF in the flow's own extraction, with the same fault, and was not run through sign-off. The stage now writes the database before its extraction; no run of it has been made since, so both levels' sign-off records stay at route 3 for DRC and LVS (run records "aft_slice ECO 3 and 4", "aft_top ECO 2"). The top's grid now has M8 and M9 straps 1 um apart, and the IR analysis takes each bump's 20 um pad over every strap under it. Built into top route 3's database, that grid passes the IR check alone at 1.33% on VDD and 1.35% on VSS, but no routed top with it has had a whole sign-off run. The picture shows the routed top (top route 3). The open items stand in `signoff/pending`.
+The design is **not signed off**. The RTL is frozen at commit 7ff08cc (one later change, for a failing gate-level test, is named in its commit), with outlines of 117.342 x 190.62 um a slice and 508.302 x 254.07 um for the top, set from areas measured in the flow. Both levels are routed to GDS with no router markers. The slice's best database is slice vt 2: route 3, then two timing ECOs on sign-off's own parasitics (`make slice-eco`) and a threshold-voltage stage (`make slice-vt`) that swaps RVT and LVT cells of one footprint without touching a wire. Its whole sign-off run (commit 2fe0e21) passes 20 checks, routing, DRC, LVS, IR, power and setup (+13.9 ps at SS) among them, and misses three: hold by 1.3 ps at one FF endpoint, clock slew at 3 registers (64.3 ps at TT against 60), and slew on one rerouted net (348 ps at SS against 320). The top's best database is top vt 1 (ECO 3 and the same stage), timed against slice vt 2's views in a sign-off run with every check but DRC: hold now passes at every corner (route 3 missed by 61 ps), and IR passes (0.93% on VDD, 0.73% on VSS against 2%); it misses setup by 1.7 ps at one scan input, slew at 5 pins, port skew at 5 registers, and its size ceiling, and its DRC has not been judged. The ECO stage's earlier fault, open nets after the repair had swapped pins or removed buffers, is found and fixed (run record "aft_slice ECO 5 and 6, and the threshold-voltage stage"). The picture shows the routed top (top route 3); `runs/aft_top_vt1.png` and `runs/aft_slice_vt2.png` show the latest databases. The open items stand in `signoff/pending`.
 
 ## Targets and results
 
@@ -18,15 +18,15 @@ The design is **not signed off**. The RTL is frozen at commit 7ff08cc (one later
 | mutants caught (all, control) | 85%, 70% | top: both bars met (CI, commit 30dd2c7); slice: 29 of 30 and 19 of 20 | slice: `--only mutants` on the bench of commit 6ed2be4 |
 | line and branch coverage | 90% | met at both levels | whole sign-off runs of slice route 3 and top route 3 |
 | gate-level simulation | every bench run passes | slice: every run of the synthesized and routed netlists passes (24 of 25 items, the 25th a stale pending row) | whole sign-off run of slice route 3 |
-| slice timing at SS | 0 | route 3: setup -50.5 ps (285 endpoints), hold -3.2 ps; ECO 4: setup -33.7 ps (92 endpoints), hold -5.0 ps at FF, on a database that fails DRC and LVS | whole sign-off runs of slice route 3 and slice ECO 4 (commit 6055589) |
-| top timing at SS | 0 | route 3: setup -40.2 ps, hold -60.8 ps (-37.6 ps at FF) against the routed slice views; ECO 2: -0.4 ps setup, +4.8 ps hold at FF in the flow's OpenRCX (not signed off); flat timing of both levels -61.1 ps setup and -62.7 ps hold | whole sign-off run of top route 3, `scripts/flat_timing/flat_timing.py` |
-| SLVT instances | none | none in either level's synthesized netlist or routed database | `scripts/check_slvt.py` on slice route 3 and top route 3 |
+| slice timing at SS | 0 | vt 2: setup +13.9 ps, hold -1.3 ps at FF (one endpoint); route 3: setup -50.5 ps, hold -3.2 ps | whole sign-off runs of slice vt 2 (commit 2fe0e21) and slice route 3 |
+| top timing at SS | 0 | vt 1 against slice vt 2's views: setup -1.7 ps (one scan input), hold +9.8 ps (+9.9 ps at FF); route 3: setup -40.2 ps, hold -60.8 ps; flat timing of both levels at route 3: -61.1 ps setup and -62.7 ps hold (not run on the later databases) | sign-off run of top vt 1 without DRC (commit 2fe0e21), whole run of top route 3, `scripts/flat_timing/flat_timing.py` |
+| SLVT instances | none | none in either level's synthesized netlist or routed database | `scripts/check_slvt.py` on slice route 3, top route 3, slice vt 2 and top vt 1 |
 | slice cells (planned 24,000; limit file 48,000) | at most 72,000 synthesized | 63,235 | flow synthesis of slice route 3 |
 | top cells (planned 15,000; limit file 30,000) | at most 45,000 synthesized | 50,128 at synthesis, 47,041 by sign-off's count (miss) | flow synthesis and sign-off of top route 3 |
 | slice utilization | 54% | 54.2% routed, fill and decaps aside (with 15,625 unloaded tie cells that later commits remove) | `scripts/check_floorplan.py` on slice route 3 |
 | top outline | 2:1, channels at most 12 um | 508.302 x 254.07 um (2.001:1), channels 11.83 um, slices on the site grid | `scripts/check_floorplan.py` on top route 3 |
 | uncertainty, port budgets, derates | as in the limits files | met by the constraints | `signoff run --early`, CI |
-| DRC, LVS, antenna, equivalence | sign-off | all pass at slice route 3 (slice ECO 4 fails DRC and LVS: wires without patches); LVS, antenna and equivalence pass at the top, whose DRC was still running at the end of the session (not judged) | whole sign-off runs of slice route 3 and top route 3 |
+| DRC, LVS, antenna, equivalence | sign-off | all pass at slice vt 2 and slice route 3; LVS, antenna and equivalence pass at top vt 1 and top route 3, whose DRC has not been judged (left out at vt 1, still running at the end of route 3's session) | whole sign-off runs of slice vt 2 and slice route 3, top vt 1 without DRC, top route 3 |
 
 ## Using it
 
@@ -40,6 +40,7 @@ The tools this project needs are on the machine: the `signoff` command (the proj
 | `make slice-place`, `make top-place` | the flow of one level through detailed placement; `-cts`, `-grt`, `-route` and `-finish` go further, and `slice-report`, `top-report` write the pictures and excerpts under `runs/` |
 | `make slice-redo-STAGE`, `make top-redo-STAGE` | one stage again (for example `cts`, `grt`) from the saved database of the stage before |
 | `make slice-eco`, `make top-eco` | a timing ECO on a routed level in a folder of its own (`build/aft_slice_eco`), on sign-off's parasitics when `ECO_SPEF_DIR` names them: tie removal, clock-leaf and broadcast splits, the top's grid again, repair, routing of the changed nets, then its final report and GDS |
+| `make slice-vt`, `make top-vt` | on a routed level's ECO result and sign-off's parasitics of it (`VT_SPEF_DIR`): drivers of pins over a slew limit and cells of setup paths under 15 ps go to LVT, a cell of each hold path under the margin to RVT where its setup slack allows, no wire touched; then its final report and GDS |
 | `make signoff` | both levels from a clean checkout to GDS, the slice's views for the top, then `scripts/signoff.sh`: the sign-off command on each level and the project's own checks below |
 
 ## Own checks
@@ -48,13 +49,13 @@ These scripts cover what the sign-off command does not measure.
 
 | script | checks | status |
 |---|---|---|
-| `scripts/check_slvt.py` | lists a netlist's or database's cells by threshold flavour and fails on any SLVT instance | passes both levels' synthesized netlists and routed databases (routes 3); seen to fail on a bad input |
+| `scripts/check_slvt.py` | lists a netlist's or database's cells by threshold flavour and fails on any SLVT instance | passes both levels' synthesized netlists and routed databases (routes 3, slice vt 2, top vt 1); seen to fail on a bad input |
 | `scripts/check_floorplan.py` | utilization, macro placement and keep-outs, pin sides (each slice's scan ports under that slice), outline and channels, routing layers and scan chains of a placed or routed level | passes slice route 3 and top route 3; seen to fail on a bad input (top place 6's scan ports at the middle of the edge) |
 | `scripts/check_pin_order.py` | the top's north pins against `flow/aft_top/pins.txt` | passes top route 3 (240 bits); seen to fail on a bad input |
 | `scripts/xcheck/xcheck.py` | a four-state Icarus simulation in which no control output is unknown after reset | passes on commit 5c885a4 |
 | `scripts/scan/scan_shift.py` | traces every chain of a stitched netlist and shifts a pattern through all of them in Verilator, at both levels | passes the routed databases of slice route 3 (4 chains) and top route 3 (20 chains through the routed slices); seen to fail on cut, swapped and disabled links |
 | `scripts/flat_timing/flat_timing.py` | both levels' netlists and SPEF in one `sta` session per mode and corner, with the paths across the slice boundary | fails on routes 3: -61.1 ps setup and -62.7 ps hold at SS in the functional mode, -51.1 ps hold at FF (run record "aft_top route 3") |
-| `scripts/ir_sum.py` | the slice's IR drop added to the top's against 3% of the supply | passes with the top's new grid: 1.73% on VDD and 1.72% on VSS (slice route 3's whole run, and the IR check alone on top route 3's database with the new grid built in); failed at 3.03% on VSS with the earlier bump list (run record "aft_top grid and ECO 1") |
+| `scripts/ir_sum.py` | the slice's IR drop added to the top's against 3% of the supply | passes: 1.31% on VDD and 1.10% on VSS from the runs of slice vt 2 and top vt 1; failed at 3.03% on VSS with an earlier bump list (run record "aft_top grid and ECO 1") |
 | `scripts/power_sources.py` | writes the top's feed points on its M9 straps at the chip's bump grid into the sign-off settings | the same points come out of the frozen outline's grid (top place 6) and of top place 5's |
 | `flow/scripts/check_flow.py` | unconstrained endpoints, constraints that match nothing, illegal macros and unconnected supplies at global placement | in CI |
 
