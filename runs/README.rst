@@ -25,6 +25,7 @@ vt 1     aft_slice  1ea9b7f  database [14]     +15.0     0         +2.8       \-
 eco 6    aft_slice  5a2aea4  GDS [13]          +0.3      0         -12.8      \-        0    \-           \-
 vt 2     aft_slice  2fe0e21  GDS [17]          +13.9     0         -1.3       \-        0    \-           \-
 vt 3     aft_slice  53c50c1  GDS [14]          +15.9     0         -1.3       \-        \-   \-           \-
+eco 7    aft_slice  53c50c1  GDS [13]          -0.7      -0.0007   -14.7      \-        0    \-           \-
 place 1  aft_top    4ce64ff  detailed place    -198      -1.0      +17.9      0.5% [1]  \-   75.6% [2]    60,423
 place 2  aft_top    9c0423a  detailed place    -200      -0.37     \-         \-        \-   74.8% [2]    49,888
 place 3  aft_top    f9720be  detailed place    -172      -0.32     \-         \-        \-   \-           \-

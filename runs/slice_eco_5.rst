@@ -81,3 +81,18 @@ routing, DRC, LVS            fail                      pass
 The slew miss is new: ``u_port_records/_07045_``, an AND2x6 to 29 record bases, was among the nets that ECO 6 rerouted, and the repair's placement estimate had passed it. The stage's threshold-voltage step for slew (commit 53c50c1) took its driver to LVT on vt 2 (``build/aft_slice_r3_eco6_vt3``, not signed off); in the stage's own timing on sign-off's parasitics the net still read 334 ps at 10 pins, so its wire needs a buffer. A run of the stage with a setup guard of 10 ps (``build/aft_slice_r3_eco6_vt2``) found no LVT cell on the hold path with that much setup slack either; its launching register drives the records' tail selects.
 
 The picture ``aft_slice_vt2.png`` is the flow's final image of vt 2.
+
+ECO 7: not taken
+----------------
+
+ECO 7 (commit 53c50c1, ``build/aft_slice_r3_eco7``) started from vt 3 with vt 2's sign-off parasitics, whose wires it shares. Its clock split took leaves over 50 ps at SS, all registers behind buffers; the stage now takes off only the wires of the pins that changed, so 221 nets were touched where ECO 6 had 519::
+
+  [INFO FLW-0975] Clock leaves over 50.0: 43; split 37, with 110 new buffers.
+  [INFO RSZ-0032] Inserted 35 hold buffers.
+  [INFO FLW-0971] repair, fast: setup 260.4 ps, hold 8.0 ps
+  [INFO FLW-0972] 147 new or resized cells, 221 nets touched, 74 wires removed.
+  [INFO DRT-0199]   Number of violations = 0.
+  [INFO FLW-0971] after, slow: setup -0.7 ps, hold 3.0 ps
+  [INFO FLW-0971] after, fast: setup 260.4 ps, hold -14.7 ps
+
+Sign-off's parasitics, slack and electrical checks on its database (``--only``, ``-D stage=6_1_fill``, out folder ``build/signoff/slice_eco7_rc``) agreed: every net has its parasitics, hold misses by 14.7 ps at FF (7 endpoints, SI pins of the port records, ``gen_record[39].record_last[0]`` to ``record_last[3]``), setup by 0.7 ps at one clock gate's enable, and the broadcast ``_07045_`` still reads 0.331 ns at 10 pins. As in ECO 6, hold read +8.0 ps at the repair and 13 to 15 ps worse once routed, on SI pins between registers of one record; both ECOs split clock leaves, and the repair timed the new clock nets by placement estimate. That the routed clock nets are the cause is not shown. ECO 7 is not taken; vt 2 stays the slice's candidate.
