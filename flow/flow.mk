@@ -52,7 +52,7 @@ top-redo-%: kit
 
 # Timing ECO on a routed level, in a folder of its own beside the run:
 # $(call eco,LEVEL,CPUS,ECO_WORK,SOURCE_RESULTS,SDC,CLOCK_SPLIT,REGRID,SLEW_SPLIT,SETUP_ARGS,PORT_BUFFERS,
-# PORT_SKEW,UNBUFFER).
+# PORT_SKEW,UNBUFFER,CLOCK_LIFT).
 # The final report and GDS
 # follow from the ECO's database; the synthesis netlist and scan records are
 # carried over for the checks that read them. The scripts run from a copy in
@@ -64,7 +64,7 @@ for file in 1_2_yosys.v 1_synth.sdc scan_chains.txt clock_period.txt mem.json; d
 	if [ -f $(4)/$$file ]; then cp $(4)/$$file $(3)/results/asap7/$(1)/base/; fi; \
 done
 $(call orfs,$(1),$(2),$(3)) run ECO_SOURCE=$(4) ECO_SDC_FILES=$(5) ECO_SPEF_DIR=$(ECO_SPEF_DIR) \
-	ECO_CLOCK_SPLIT="$(6)" ECO_REGRID=$(7) ECO_SLEW_SPLIT="$(8)" ECO_SETUP_ARGS="$(9)" ECO_PORT_BUFFERS="$(10)" ECO_PORT_SKEW="$(11)" ECO_UNBUFFER="$(12)" ECO_REROUTE_NETS="$(ECO_REROUTE_NETS)" ECO_DRY_RUN=$(ECO_DRY_RUN) RUN_SCRIPT=$(3)/eco.tcl RUN_LOG_NAME_STEM=6_0_eco
+	ECO_CLOCK_SPLIT="$(6)" ECO_REGRID=$(7) ECO_SLEW_SPLIT="$(8)" ECO_SETUP_ARGS="$(9)" ECO_PORT_BUFFERS="$(10)" ECO_PORT_SKEW="$(11)" ECO_UNBUFFER="$(12)" ECO_CLOCK_LIFT="$(13)" ECO_REROUTE_NETS="$(ECO_REROUTE_NETS)" ECO_DRY_RUN=$(ECO_DRY_RUN) RUN_SCRIPT=$(3)/eco.tcl RUN_LOG_NAME_STEM=6_0_eco
 $(call orfs,$(1),$(2),$(3)) do-6_report do-gds
 endef
 
@@ -106,17 +106,23 @@ TOP_ECO_PORT_BUFFERS   ?=
 # (sign-off allows 5%) move to a leaf of their branch within 30 um whose
 # registers clock near the mean, at most six to a leaf; those left over 4.5%
 # get their clock subtree lifted one level (port_skew_lift)
+# (top ECO 4; ECOs 5 and 6 ran with it empty)
 SLICE_ECO_PORT_SKEW    ?=
-TOP_ECO_PORT_SKEW      ?= 0.04 30 6 0.045
+TOP_ECO_PORT_SKEW      ?=
 # Hold buffers off paths under 5 ps of setup slack where the hold slack at
-# their output is over 10 ps plus 20 ps of buffer delay
+# their output is over 20 ps plus 20 ps of buffer delay
 SLICE_ECO_UNBUFFER     ?=
-TOP_ECO_UNBUFFER       ?= 5 10 20
+TOP_ECO_UNBUFFER       ?= 5 20 20
+# Clock buffers fed from their driver's input. These name top ECO 5's
+# repeaters above the south-edge port registers (scan_out[16:18] and the
+# reset synchronizer on core_clk, scan_out[19] on mesh_clk)
+SLICE_ECO_CLOCK_LIFT   ?=
+TOP_ECO_CLOCK_LIFT     ?= wire26719 wire26723
 slice-eco: kit
-	$(call eco,aft_slice,$(SLICE_CPUS),$(SLICE_ECO_WORK),$(SLICE_ECO_SOURCE),$(AFT_ROOT)/constraints/aft_slice_func.sdc,$(SLICE_ECO_CLOCK_SPLIT),,$(SLICE_ECO_SLEW_SPLIT),,$(SLICE_ECO_PORT_BUFFERS),$(SLICE_ECO_PORT_SKEW),$(SLICE_ECO_UNBUFFER))
+	$(call eco,aft_slice,$(SLICE_CPUS),$(SLICE_ECO_WORK),$(SLICE_ECO_SOURCE),$(AFT_ROOT)/constraints/aft_slice_func.sdc,$(SLICE_ECO_CLOCK_SPLIT),,$(SLICE_ECO_SLEW_SPLIT),,$(SLICE_ECO_PORT_BUFFERS),$(SLICE_ECO_PORT_SKEW),$(SLICE_ECO_UNBUFFER),$(SLICE_ECO_CLOCK_LIFT))
 
 top-eco: kit
-	$(call eco,aft_top,$(TOP_CPUS),$(TOP_ECO_WORK),$(TOP_ECO_SOURCE),$(AFT_ROOT)/constraints/aft_top_func.sdc,$(TOP_ECO_CLOCK_SPLIT),$(TOP_ECO_REGRID),$(TOP_ECO_SLEW_SPLIT),$(TOP_ECO_SETUP_ARGS),$(TOP_ECO_PORT_BUFFERS),$(TOP_ECO_PORT_SKEW),$(TOP_ECO_UNBUFFER))
+	$(call eco,aft_top,$(TOP_CPUS),$(TOP_ECO_WORK),$(TOP_ECO_SOURCE),$(AFT_ROOT)/constraints/aft_top_func.sdc,$(TOP_ECO_CLOCK_SPLIT),$(TOP_ECO_REGRID),$(TOP_ECO_SLEW_SPLIT),$(TOP_ECO_SETUP_ARGS),$(TOP_ECO_PORT_BUFFERS),$(TOP_ECO_PORT_SKEW),$(TOP_ECO_UNBUFFER),$(TOP_ECO_CLOCK_LIFT))
 
 # Threshold-voltage ECO on a routed level (flow/scripts/vt_swap.tcl): RVT and
 # LVT cells of one footprint swap with no wire touched, timed on sign-off's

@@ -192,6 +192,11 @@ if { [env_var_exists_and_non_empty ECO_PORT_SKEW] } {
   }
 }
 
+# ECO_CLOCK_LIFT: clock buffers to feed from their driver's input
+if { [env_var_exists_and_non_empty ECO_CLOCK_LIFT] } {
+  clock_lift $::env(ECO_CLOCK_LIFT)
+}
+
 # ECO_PORT_BUFFERS: input ports that reach a register's pin with no buffer
 # get one beside the port: "PORT CELL ..."
 if { [env_var_exists_and_non_empty ECO_PORT_BUFFERS] } {

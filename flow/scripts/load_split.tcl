@@ -663,6 +663,55 @@ proc port_skew_lift { fraction { setup_guard 10 } } {
   return $lifted
 }
 
+# Named clock buffers fed one level up: each one's input moves from its
+# driver's output to the driver's input, so the driver's delay and the wire
+# to it drop out of the subtree's latency. In top ECO 5, scan_out[16:18] and
+# the reset synchronizer hang from wire26719, at the end of a branch that
+# climbs to the middle of the die and comes back to its south edge, and
+# scan_out[19] from wire26723 in the same way. The registers' data setup
+# slack falls by the gain, which unbuffer_hold returns where hold allows.
+proc clock_lift { names } {
+  global eco_extra_nets
+  set block [ord::get_db_block]
+  foreach name $names {
+    set inst [$block findInst $name]
+    if { $inst == "NULL" || ![string match BUF* [[$inst getMaster] getName]] } {
+      utl::error FLW 1010 "ECO_CLOCK_LIFT names $name, which is not a buffer of the block."
+    }
+    set x_in NULL
+    foreach t [$inst getITerms] {
+      if { [$t isInputSignal] } {
+        set x_in $t
+      }
+    }
+    set driver NULL
+    foreach t [[$x_in getNet] getITerms] {
+      if { [$t isOutputSignal] } {
+        set driver [$t getInst]
+      }
+    }
+    if { $driver == "NULL" || ![string match BUF* [[$driver getMaster] getName]] } {
+      utl::error FLW 1011 "The driver of $name is not a buffer."
+    }
+    set d_in NULL
+    foreach t [$driver getITerms] {
+      if { [$t isInputSignal] } {
+        set d_in $t
+      }
+    }
+    set x_pin [get_pins $name/[[$x_in getMTerm] getName]]
+    set d_pin [get_pins [$driver getName]/[[$d_in getMTerm] getName]]
+    set gain [expr { [get_property $x_pin arrival_max_rise] - [get_property $d_pin arrival_max_rise] }]
+    set old_net [$x_in getNet]
+    set new_net [$d_in getNet]
+    lappend eco_extra_nets [$old_net getName] [$new_net getName]
+    $x_in disconnect
+    $x_in connect $new_net
+    utl::info FLW 1012 [format "%s moved from %s to %s, about %.1f ps earlier." \
+      $name [$old_net getName] [$new_net getName] $gain]
+  }
+}
+
 # Hold buffers that a path no longer needs: on each path under SETUP_MARGIN
 # (ps) of setup slack, a buffer that hold repair inserted (hold*), fed from
 # and feeding cell pins alone, goes where the hold slack at its output is
