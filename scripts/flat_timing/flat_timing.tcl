@@ -118,6 +118,37 @@ set sta_gated_clock_checks_enabled 1
 set_timing_derate -early -cell_delay 0.90 [get_lib_cells */fakeregfile_128x64]
 set_timing_derate -late -cell_delay 1.10 [get_lib_cells */fakeregfile_128x64]
 
+# Port budgets count from the mean clock arrival at the top's own registers, as in the
+# top's sign-off run, where each slice is a hardened block and no sink of the tree. Flat,
+# the helper that the SDC sources would take the slices' 20,000 registers into the mean,
+# and its reference register then lay inside a slice, 60 ps off the top's. Once the SDC
+# has sourced the helper, its register list is narrowed to registers outside the slices.
+proc top_registers_only {} {
+  if {[llength [info commands ::clock_arrival::latencies_flat]]} {
+    rename ::clock_arrival::latencies_flat {}
+  }
+  rename ::clock_arrival::latencies ::clock_arrival::latencies_flat
+  proc ::clock_arrival::latencies {{skip {}}} {
+    set found {}
+    dict for {clock pins} [latencies_flat $skip] {
+      dict for {pin corners} $pins {
+        if {![string match u_slice* [sta::get_full_name [$pin instance]]]} {
+          dict set found $clock $pin $corners
+        }
+      }
+    }
+    return $found
+  }
+}
+rename source ::flat_source
+proc source {args} {
+  set code [catch {uplevel 1 [list ::flat_source {*}$args]} value options]
+  if {!$code && [file tail [lindex $args end]] eq "sdc.tcl"} {
+    top_registers_only
+  }
+  return -options $options $value
+}
+
 set ::clock_tree_built 1
 set here [pwd]
 cd $root
@@ -128,6 +159,11 @@ foreach file [need FLAT_SDC] {
   }
 }
 cd $here
+rename source {}
+rename ::flat_source source
+if {[llength [info commands ::clock_arrival::latencies_flat]] != 1} {
+  error "the SDC did not source the clock-arrival helper, so the port budgets were not narrowed to the top's registers"
+}
 foreach clock [all_clocks] {
   if {![get_property $clock is_virtual] && ![get_property $clock is_propagated]} {
     set_propagated_clock $clock

@@ -1,0 +1,37 @@
+aft_top ECO 5's whole run, flat timing and ECO 6
+=================================================
+
+Top ECO 5's whole run
+---------------------
+
+Top ECO 5 (``build/aft_top_r3_eco5``, run record "aft_top ECO 4") went through the whole sign-off run against slice ECO 8's views at commit e66a32a, with ``--record``, nine jobs on cores 0 to 8 (about 75 minutes, 37 of them in DRC)::
+
+  signoff run signoff/aft_top.toml -j 9 -D work=build/aft_top_r3_eco5 -D slice=build/aft_slice_r3_eco8 --record
+
+  OPEN  size         1 of 2 items passed, 46 s
+          fail cells: 47041 cells (at most 45000), buffers and ties aside; 30000 planned
+  PASS  electrical   13 of 13 items passed, 274 s
+  PASS  slack        42 of 42 items passed, 278 s
+  OPEN  clocks       13 of 16 items passed, 1358 s
+  PASS  ir           2 of 2 items passed, 1597 s
+  PASS  lvs          7 of 7 items passed, 1798 s
+  PASS  drc          3 of 3 items passed, 4441 s
+  PASS  levels       1 of 1 items passed, 0 s
+  SIGNOFF OPEN aft_top (not signed off): 27 passed; open: size, clocks; not applicable: frozen, antenna, rebuilt, faults, record
+
+Setup, hold and slew now pass in the whole run, as they had in the timing checks alone. The clocks check reads the port skew that ECO 5 left alone: 69.4 ps on core_clk and 61.0 ps on mesh_clk at SS, and 50.7 ps on mesh_clk at TT. The project's own checks on the same databases pass: ``check_slvt.py``, ``check_pin_order.py`` (240 bits), ``check_floorplan.py``, ``scan_shift.py`` (20 chains through the routed slices, 315 s) and ``ir_sum.py`` (1.68% on VDD and 1.73% on VSS, the top's 1.33% and 1.36% on the slice's 0.35% and 0.37%).
+
+Flat timing
+-----------
+
+Until now the flat session took the mean clock arrival over every register of the flat design, so the sign-off command's helper picked a register inside a slice as the reference of the port budgets, and the scan inputs read hold misses of up to 64 ps that the top's own run, where the slices are no sinks of the tree, can't have. The script now narrows the helper's register list to registers outside ``u_slice*`` in its own session, once the SDC has sourced the helper, and fails when the SDC doesn't. The reference registers are now top registers (``u_crossbar/room_in[29]`` and ``u_cred_merge/entry_q[3][134]`` on core_clk, ``u_mesh_fifo/storage_q`` registers on mesh_clk). On slice ECO 8 and top ECO 5::
+
+  mode   corner  setup WNS        TNS   hold WNS        TNS  cross setup  cross hold  seconds
+  func   SS          -21.8     -195.4       10.5        0.0        -21.8        24.1      571
+  shift  SS          621.3        0.0       10.5        0.0       3332.1        24.1      547
+  func   FF          101.3        0.0       -9.7      -53.9        243.9        -8.6      557
+  shift  FF          812.1        0.0       -9.7      -53.9       3372.6        -8.6      531
+  func SS setup violators by start>end: u_slice0>top 3 u_slice3>u_slice3 26 u_slice0>u_slice0 9
+  func FF hold violators by start>end: u_slice3>u_slice3 21 top>u_slice3 1 u_slice0>u_slice0 2
+
+The check still fails, now on paths that are real. The worst setup path runs from ``u_slice0/u_history/popped_slot[1]`` to ``u_crossbar/dec1_slot[7]`` (-21.8 ps; +16.2 ps in the top's own run with the slice's view). On its launch side, the top's ``wire26717`` (a BUFx24 with three loads, 40 fF) drives the first buffer inside u_slice0 (``delaybuf_50_core_clk``) through 79.8 ps of wire, with a slew of 242.5 ps at its input and 58.8 ps through it. The top's own run, which reads this path through the slice's view, is 38 ps more hopeful; why the view's clock-to-output arc at that slew differs by so much was not traced. The misses inside u_slice3 and u_slice0 can't show in the top's run at all. The one read in the run record "aft_top ECO 3 and its threshold-voltage stage" comes from the same slew at the slice's clock net, on the macro tree's root. A top ECO that puts a clock buffer beside each slice's clock pin, with the slices' latency balanced again against the top's registers, is the fix that follows; it was not made.

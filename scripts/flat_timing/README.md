@@ -21,7 +21,7 @@ The run fails on any negative setup, hold or pulse-width slack, on a missing fil
 ## Differences from sign-off
 
 - Only the top's SDC is read. The slices' register files get the 10% derate of the slice's SDC in the script.
-- The port budgets count from the mean clock arrival at all registers of the flat design, slices included, so the reference register can differ from the top's sign-off run. The log names the one chosen.
+- The port budgets count from the mean clock arrival at the top's own registers, as in the top's sign-off run: once the SDC has sourced the sign-off command's clock-arrival helper, its register list is narrowed to registers outside `u_slice*` in this session only. Without that, the mean took in the slices' registers and the reference register lay inside a slice, about 60 ps early at SS. The log names the register chosen, which can still differ from the sign-off run's, since the flat session times the slice pins' real loads.
 - The sign-off command mends the ICG cells' falling-only arc in its copy of the SEQ Liberty file. The script takes that copy from `liberty/` in either output folder, and fails when a netlist has clock gates and no copy is there.
 - OpenSTA is run instead of OpenROAD, with the default path divider. The flat layout names keep their slashes as escaped characters, and the SPEF names still match them.
 
