@@ -220,6 +220,31 @@ if { [env_var_exists_and_non_empty ECO_PORT_BUFFERS] } {
     utl::info FLW 979 "Input $port buffered with $cell ahead of [llength $loads] loads."
   }
 }
+# ECO_PIN_BUFFERS: instance pins that get a buffer of their own beside them,
+# fed from the pin's net: "PIN CELL ...". Top ECO 5 drove the clock pins of
+# u_slice0 and u_slice3 through 160 um of wire (230 and 390 ps of slew at
+# SS), which the slice, closed with a sharp edge at its pin, never saw.
+if { [env_var_exists_and_non_empty ECO_PIN_BUFFERS] } {
+  set index 0
+  set dbu [$block getDbUnitsPerMicron]
+  foreach {name cell} $::env(ECO_PIN_BUFFERS) {
+    set pin [get_pins -quiet $name]
+    set iterm [sta::sta_to_db_pin $pin]
+    if { $pin == {} || $iterm == "NULL" } {
+      utl::error FLW 1013 "ECO_PIN_BUFFERS names $name, which the block doesn't have."
+    }
+    lassign [$iterm getAvgXY] found px py
+    if { !$found } {
+      utl::error FLW 1014 "$name has no shape to place a buffer at."
+    }
+    insert_buffer -buffer_cell $cell -load_pins $pin \
+      -location [list [expr { $px / double($dbu) }] [expr { $py / double($dbu) }]] \
+      -buffer_name pinbuf_$index -net_name pinbuf_net_$index
+    utl::info FLW 1015 [format "%s buffered with %s at (%.1f, %.1f)." $name $cell \
+      [expr { $px / double($dbu) }] [expr { $py / double($dbu) }]]
+    incr index
+  }
+}
 place_changed $block $before
 
 # Parasitics for the repair: the placement estimate (Steiner trees) for every
