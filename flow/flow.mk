@@ -118,9 +118,9 @@ TOP_ECO_UNBUFFER       ?= 5 20 20
 # reset synchronizer on core_clk, scan_out[19] on mesh_clk)
 SLICE_ECO_CLOCK_LIFT   ?=
 TOP_ECO_CLOCK_LIFT     ?= wire26719 wire26723
-# A clock buffer beside the clock pins of the two outer slices, which the
-# tree reached over 160 um of wire
-TOP_ECO_PIN_BUFFERS    ?= u_slice0/clk BUFx12f_ASAP7_75t_L u_slice3/clk BUFx12f_ASAP7_75t_L
+# The clock pins of the two outer slices, which the tree reached over 160 um
+# of wire: two repeaters on the way and three more buffers beside the pin
+TOP_ECO_PIN_BUFFERS    ?= u_slice0/clk BUFx12f_ASAP7_75t_L 2 3 u_slice3/clk BUFx12f_ASAP7_75t_L 2 3
 slice-eco: kit
 	$(call eco,aft_slice,$(SLICE_CPUS),$(SLICE_ECO_WORK),$(SLICE_ECO_SOURCE),$(AFT_ROOT)/constraints/aft_slice_func.sdc,$(SLICE_ECO_CLOCK_SPLIT),,$(SLICE_ECO_SLEW_SPLIT),,$(SLICE_ECO_PORT_BUFFERS),$(SLICE_ECO_PORT_SKEW),$(SLICE_ECO_UNBUFFER),$(SLICE_ECO_CLOCK_LIFT),)
 

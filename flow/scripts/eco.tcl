@@ -220,31 +220,56 @@ if { [env_var_exists_and_non_empty ECO_PORT_BUFFERS] } {
     utl::info FLW 979 "Input $port buffered with $cell ahead of [llength $loads] loads."
   }
 }
-# ECO_PIN_BUFFERS: instance pins that get a buffer of their own beside them,
-# fed from the pin's net: "PIN CELL ...". Top ECO 5 drove the clock pins of
-# u_slice0 and u_slice3 through 160 um of wire (230 and 390 ps of slew at
-# SS), which the slice, closed with a sharp edge at its pin, never saw.
+# ECO_PIN_BUFFERS: instance pins that get buffers of their own, as
+# "PIN CELL SPREAD BESIDE ...": SPREAD repeaters evenly along the line from
+# the net's driver to the pin, the last at the pin, then BESIDE more at the
+# pin for delay. Top ECO 5 drove the clock pins of u_slice0 and u_slice3
+# through 160 um of wire (230 and 390 ps of slew at SS), which the slices,
+# closed with a sharp edge at the pin, never saw. A sharp edge there clocks
+# them 45 to 60 ps earlier through their views, so the delay keeps the
+# balance that the top was closed with (a probe with placement estimates:
+# two repeaters and three more buffers left the worst slack at the slices'
+# pins within 30 ps of the old).
 if { [env_var_exists_and_non_empty ECO_PIN_BUFFERS] } {
-  set index 0
   set dbu [$block getDbUnitsPerMicron]
-  foreach {name cell} $::env(ECO_PIN_BUFFERS) {
+  foreach {name cell spread beside} $::env(ECO_PIN_BUFFERS) {
     set pin [get_pins -quiet $name]
-    set iterm [sta::sta_to_db_pin $pin]
-    if { $pin == {} || $iterm == "NULL" } {
+    if { $pin == {} } {
       utl::error FLW 1013 "ECO_PIN_BUFFERS names $name, which the block doesn't have."
     }
-    lassign [$iterm getAvgXY] found px py
-    if { !$found } {
-      utl::error FLW 1014 "$name has no shape to place a buffer at."
+    set iterm [sta::sta_to_db_pin $pin]
+    set driver NULL
+    foreach t [[$iterm getNet] getITerms] {
+      if { [$t isOutputSignal] } {
+        set driver $t
+      }
     }
-    insert_buffer -buffer_cell $cell -load_pins $pin \
-      -location [list [expr { $px / double($dbu) }] [expr { $py / double($dbu) }]] \
-      -buffer_name pinbuf_$index -net_name pinbuf_net_$index
-    utl::info FLW 1015 [format "%s buffered with %s at (%.1f, %.1f)." $name $cell \
-      [expr { $px / double($dbu) }] [expr { $py / double($dbu) }]]
-    incr index
+    if { $driver == "NULL" } {
+      utl::error FLW 1014 "The net of $name has no driver to place buffers from."
+    }
+    lassign [$iterm getAvgXY] found px py
+    lassign [$driver getAvgXY] found dx dy
+    set points {}
+    for { set i 0 } { $i < $beside } { incr i } {
+      lappend points [list $px $py]
+    }
+    for { set k $spread } { $k >= 1 } { incr k -1 } {
+      lappend points [list [expr { $dx + ($px - $dx) * $k / double($spread) }] \
+        [expr { $dy + ($py - $dy) * $k / double($spread) }]]
+    }
+    # From the pin back towards the driver, each buffer ahead of the last
+    set load $pin
+    foreach point $points {
+      lassign $point x y
+      set buffer [insert_buffer -buffer_cell $cell -load_pins $load \
+        -location [list [expr { $x / double($dbu) }] [expr { $y / double($dbu) }]] \
+        -buffer_name pinbuf -net_name pinbuf_net]
+      set load [get_pins -of_objects $buffer -filter "direction==input"]
+    }
+    utl::info FLW 1015 [format "%s: %d repeaters and %d more %s beside it." $name $spread $beside $cell]
   }
 }
+
 place_changed $block $before
 
 # Parasitics for the repair: the placement estimate (Steiner trees) for every
