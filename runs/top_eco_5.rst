@@ -35,3 +35,21 @@ Until now the flat session took the mean clock arrival over every register of th
   func FF hold violators by start>end: u_slice3>u_slice3 21 top>u_slice3 1 u_slice0>u_slice0 2
 
 The check still fails, now on paths that are real. The worst setup path runs from ``u_slice0/u_history/popped_slot[1]`` to ``u_crossbar/dec1_slot[7]`` (-21.8 ps; +16.2 ps in the top's own run with the slice's view). On its launch side, the top's ``wire26717`` (a BUFx24 with three loads, 40 fF) drives the first buffer inside u_slice0 (``delaybuf_50_core_clk``) through 79.8 ps of wire, with a slew of 242.5 ps at its input and 58.8 ps through it. The top's own run, which reads this path through the slice's view, is 38 ps more hopeful; why the view's clock-to-output arc at that slew differs by so much was not traced. The misses inside u_slice3 and u_slice0 can't show in the top's run at all. The one read in the run record "aft_top ECO 3 and its threshold-voltage stage" comes from the same slew at the slice's clock net, on the macro tree's root. A top ECO that puts a clock buffer beside each slice's clock pin, with the slices' latency balanced again against the top's registers, is the fix that follows; it was not made.
+
+Top ECO 6: the port registers' clock lifted
+-------------------------------------------
+
+A probe on ECO 5 with its own sign-off parasitics (``build/signoff/top_eco5_rc``) traced the late port registers. scan_out[16:18] (and the reset synchronizer on a neighbouring leaf) sit at the die's south edge, at about (253, 2) um; their leaves hang from ``wire26719`` at (257, 117), which ``clkbuf_5_16_0`` feeds from (299, 207), at the end of a branch that climbs from the root at (250, 126) to y = 230 and comes back down. scan_out[19] hangs from ``wire26723`` and ``wire26722`` behind ``clkbuf_3_0_0_mesh_clk`` at (363, 224). The new step ``clock_lift`` feeds a named buffer from its driver's input net (``ECO_CLOCK_LIFT = wire26719 wire26723``), so that the driver's delay drops out. The port registers' data pins then lose that gain in setup slack, and the unbuffering step takes hold buffers off the paths from scan_in that go short. Commit bb7de4c, from ECO 5 with ECO 5's sign-off parasitics, five threads on cores 9 to 13 (``build/aft_top_r3_eco6``)::
+
+  [INFO FLW-1012] wire26719 moved from clknet_5_16_0_core_clk_regs to clknet_4_8_0_core_clk_regs, about 74.2 ps earlier.
+  [INFO FLW-1012] wire26723 moved from clknet_3_0_0_mesh_clk to clknet_2_0_0_mesh_clk, about 46.3 ps earlier.
+  [INFO FLW-0971] edits, slow: setup -72.4 ps, hold 11.2 ps
+  [INFO FLW-0994] Hold buffers removed: 6.
+  [INFO RSZ-0032] Inserted 6 hold buffers.
+  [INFO FLW-0971] repair, slow: setup 5.9 ps, hold 11.2 ps
+  [INFO FLW-0971] repair, fast: setup 144.5 ps, hold 15.0 ps
+  [INFO DRT-0199]   Number of violations = 0.
+  [INFO FLW-0971] after, slow: setup -3.8 ps, hold 10.9 ps
+  [INFO FLW-0971] after, fast: setup 117.5 ps, hold 9.1 ps
+
+Sign-off's parasitics, slack, clocks and electrical checks (``--only``, out folder ``build/signoff/top_eco6_rc``) pass the port skew at every corner: 57.9 ps on core_clk (at most 62.5) and 23.0 ps on mesh_clk at SS, against 69.4 and 61.0 ps on ECO 5. They miss setup by 19.4 ps at scan_out[19]'s data pin (the repair had read +15.8 ps there with the lifted clock net estimated, and the routed net is longer), and slew at 2 pins (``slewsplit_032506/A`` at 0.334 ns, ``u_crossbar/_2374_/Y`` at 0.326 ns).
