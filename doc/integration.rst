@@ -136,4 +136,4 @@ The block is not signed off. These limits and open items stand:
 * The slice is signed off: slice ECO 8's whole sign-off run (commit fa15107) reads SIGNOFF PASS, with setup +8.1 ps at SS and hold +8.0 ps at FF. Its LEF, GDS and one Liberty view a corner are written from that routed database (``make slice-abstract``).
 * The top is routed to GDS and its whole sign-off run (top vt 1, commit 073616a, against slice ECO 8's views) passes DRC, LVS, IR, hold and the levels check, but misses setup by 1.9 ps at one scan input (scan_in[14] into u_slice3), the 0.32 ns slew limit at 5 pins, and port skew at 5 registers on the die's south edge (68.6 ps on core_clk against 62.5, 63.9 ps on mesh_clk against 50). The scan ports' registers there see their clock late; the chip's scan timing should allow for it until they are fixed.
 * The top's own logic is over its size ceiling, 47,041 cells in the routed netlist against 45,000. The queue inflight counts' update needs a cheaper structure. The slice passes, with 63,227 cells against 72,000.
-* Flat timing of the two levels (both netlists and SPEF in one session) misses by 32.2 ps of setup at SS, on a path from the crossbar into a slice and inside two slices, and by 64.1 ps of hold at SS on scan inputs whose input delay, referenced to a register's clock pin, resolves to a slice's register in the flat netlist. The chip's own flat timing should be read with that in mind. One setup miss inside a slice comes from the slice's macro clock tree: its root buffer lies 131.8 ps of wire from the slice's clock pin at SS, and driven by a real buffer instead of an ideal source it sees a 438 ps slew; a strong driver right at each slice's clock pin, or a slice whose macro-tree root sits at its pin, is needed.
+* Flat timing of the two levels (both netlists and SPEF in one session, port budgets counted from the top's own registers as in the top's sign-off run) misses by 21.8 ps of setup at SS, from u_slice0 into the crossbar and inside u_slice0 and u_slice3, and by 9.7 ps of hold at FF inside those two slices. Their clock pins are reached from the top's tree over 160 um of wire (230 and 390 ps of slew at SS), while u_slice1 and u_slice2 are driven from 6 um away (34 ps). The slices were closed with a sharp edge at the pin, and the slow edge reaches their macro tree's root, which lies 131.8 ps of wire inside the pin. A strong driver right at each slice's clock pin, with the slices' latency balanced again against the top's registers, or a slice whose macro-tree root sits at its pin, is needed.

@@ -53,3 +53,39 @@ A probe on ECO 5 with its own sign-off parasitics (``build/signoff/top_eco5_rc``
   [INFO FLW-0971] after, fast: setup 117.5 ps, hold 9.1 ps
 
 Sign-off's parasitics, slack, clocks and electrical checks (``--only``, out folder ``build/signoff/top_eco6_rc``) pass the port skew at every corner: 57.9 ps on core_clk (at most 62.5) and 23.0 ps on mesh_clk at SS, against 69.4 and 61.0 ps on ECO 5. They miss setup by 19.4 ps at scan_out[19]'s data pin (the repair had read +15.8 ps there with the lifted clock net estimated, and the routed net is longer), and slew at 2 pins (``slewsplit_032506/A`` at 0.334 ns, ``u_crossbar/_2374_/Y`` at 0.326 ns).
+
+Top ECO 6's threshold-voltage stage and its whole run
+-----------------------------------------------------
+
+The threshold-voltage stage on ECO 6, with ECO 6's sign-off parasitics, a hold margin of 10 ps and a slew limit of 300 ps (``make top-vt``, two threads, ``build/aft_top_r3_eco6_vt``), took the chain of hold buffers from scan_in[19] to LVT and one slew driver::
+
+  [INFO FLW-0991] before, slow: setup -4.9 ps hold 10.9 ps
+  [INFO FLW-0997] Slew: 5 pins over 300 ps, 1 of 2 drivers to LVT.
+  [INFO FLW-0992] Setup pass 1: 3 paths under 10 ps, 12 cells to LVT.
+  [INFO FLW-0993] Hold pass 1: 1 paths under 10 ps, 1 cells to RVT, 0 with no LVT cell over 30 ps of setup slack.
+  [INFO FLW-0991] hold, slow: setup 5.8 ps hold 10.9 ps
+  [INFO FLW-0991] hold, fast: setup 116.3 ps hold 10.2 ps
+  [INFO FLW-0994] 13 cells swapped to LVT for setup, 1 to RVT for hold.
+
+Its timing checks alone (``build/signoff/top_eco6vt_rc``) passed, so the clocks row came out of ``signoff/pending`` and the whole run followed (commit 82b099c, ``--record``, nine jobs, about 76 minutes, DRC 4,569 s of it)::
+
+  OPEN  size         1 of 2 items passed, 47 s
+  PASS  slack        42 of 42 items passed, 290 s
+  PASS  clocks       16 of 16 items passed, 1094 s
+  PASS  ir           2 of 2 items passed, 1707 s
+  PASS  lvs          7 of 7 items passed, 2020 s
+  PASS  drc          3 of 3 items passed, 4569 s
+  SIGNOFF OPEN aft_top (not signed off): 28 passed; open: size; not applicable: frozen, antenna, rebuilt, faults, record
+
+=====================  ==========  ==========  ===================
+figure (SS unless      top ECO 5   top ECO 6   top ECO 6,
+named)                             (--only)    threshold voltage
+=====================  ==========  ==========  ===================
+setup (ps)             +4.4        -19.4       +4.6
+hold, worst corner     +10.5       \-          +10.2
+slew, worst (ns)       0.318       0.334       0.319
+port skew core_clk     69.4        57.9        57.9
+port skew mesh_clk     61.0        23.0        23.0
+=====================  ==========  ==========  ===================
+
+The worst slew (0.3192 ns at ``u_crossbar/slewsplit_132507/A``) passes by less than a picosecond. The project's own checks on this database pass: SLVT, pin order, floorplan, scan shift through 20 chains, and the summed IR drop (1.68% on VDD and 1.73% on VSS; the top's own 1.33% and 1.36% are unchanged from ECO 5). Only the size ceiling is open at the top.
