@@ -89,3 +89,35 @@ port skew mesh_clk     61.0        23.0        23.0
 =====================  ==========  ==========  ===================
 
 The worst slew (0.3192 ns at ``u_crossbar/slewsplit_132507/A``) passes by less than a picosecond. The project's own checks on this database pass: SLVT, pin order, floorplan, scan shift through 20 chains, and the summed IR drop (1.68% on VDD and 1.73% on VSS; the top's own 1.33% and 1.36% are unchanged from ECO 5). Only the size ceiling is open at the top.
+
+Top ECO 7: the outer slices' clock pins buffered
+------------------------------------------------
+
+The flat misses come from the two slices whose clock pins hang at the end of 160 um of wire. A probe on ECO 5 with the sign-off parasitics::
+
+  pin u_slice0/clk net net26716 at (60.4 4.4) arr 271.7 slew 230.7      driver wire26717 (BUFx24) at (220.5 1.9)
+  pin u_slice1/clk net delaynet_9_core_clk at (189.6 4.4) arr 322.9 slew 33.9   driver at (195.8 1.9)
+  pin u_slice2/clk net delaynet_5_core_clk at (318.7 4.4) arr 319.5 slew 35.2   driver at (312.7 1.9)
+  pin u_slice3/clk net net26717 at (447.9 4.4) arr 325.0 slew 389.9      driver wire26718 (BUFx24) at (288.4 1.9)
+
+A first try with one BUFx12f beside each of the two pins (commit 92039a0) clocked those slices 45 to 60 ps earlier through their views (the slices' timing arcs at a 30 ps edge against those at 230 and 390 ps), and its repair read -78 ps of setup into their scan inputs; it was stopped before detailed routing. Probes with placement estimates then tried chains: three repeaters spread along the wire clocked them 30 to 60 ps early still, and two repeaters with three more buffers beside the pin (``ECO_PIN_BUFFERS = u_slice0/clk BUFx12f_ASAP7_75t_L 2 3 u_slice3/clk BUFx12f_ASAP7_75t_L 2 3``) left the worst slack at the two slices' pins within 30 ps of ECO 5's. Top ECO 7 is ECO 6 with that chain (commit 015d6be, from ECO 5 with ECO 5's sign-off parasitics, five threads on cores 4 to 8, ``build/aft_top_r3_eco7``)::
+
+  [INFO FLW-1015] u_slice0/clk: 2 repeaters and 3 more BUFx12f_ASAP7_75t_L beside it.
+  [INFO FLW-1015] u_slice3/clk: 2 repeaters and 3 more BUFx12f_ASAP7_75t_L beside it.
+  [INFO FLW-0971] edits, slow: setup -72.4 ps, hold -26.6 ps
+  [INFO FLW-0971] edits, fast: setup 144.5 ps, hold -53.8 ps
+  [INFO RSZ-0032] Inserted 16 hold buffers.
+  [INFO FLW-0971] repair, slow: setup -20.7 ps, hold 11.2 ps
+  [INFO FLW-0971] after, slow: setup -22.1 ps, hold 11.8 ps
+  [INFO FLW-0971] after, fast: setup 115.6 ps, hold 8.2 ps
+
+Sign-off's timing checks alone (``build/signoff/top_eco7_rc``) missed setup by 22.1 ps (u_slice0's ``pop_slot[1]`` into the crossbar, 4 endpoints) and slew at 2 pins. The threshold-voltage stage on it with those parasitics (``build/aft_top_r3_eco7_vt``, database only, no final report or GDS) took 35 cells to LVT and 5 back to RVT, and sign-off's parasitics, slack, clocks and electrical checks on it (``build/signoff/top_eco7vt_rc``) pass: setup +11.5 ps at SS, hold +13.6 ps at SS and +10.6 ps at FF, worst slew 0.306 ns, port skew 57.9 and 22.7 ps. Flat timing with slice ECO 8 (``--out build/flat_eco7vt``)::
+
+  mode   corner  setup WNS        TNS   hold WNS        TNS  cross setup  cross hold  seconds
+  func   SS          -17.4      -17.4       13.1        0.0        -17.4        28.0      439
+  shift  SS          621.3        0.0       13.1        0.0       3312.4        28.0      452
+  func   FF          100.0        0.0        6.8        0.0        228.7         6.8      469
+  shift  FF          812.1        0.0        6.8        0.0       3391.3         6.8      459
+  func SS setup violators by start>end: top>u_slice3 1
+
+The 35 setup misses inside and out of the slices and all hold misses are gone; one path is left, from scan_in[14] into u_slice3's own scan_out[2] register through the slice's scan_in[2] pin (-17.4 ps flat; the top's run reads it through the slice's view with its 11.5 ps of slack to spare at worst). ECO 7's threshold-voltage stage is the better database, but it has no GDS and no whole sign-off run (DRC, LVS and the rest), which did not fit in the session; ECO 6's threshold-voltage stage stays the recorded one.

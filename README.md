@@ -4,7 +4,7 @@ The atomic flow tracker sits beside the scheduler of a server processor's hardwa
 
 ![aft_top routed, with the four slices along the south and the M8 and M9 grid](runs/aft_top_route.png)
 
-The design is **not signed off**: the slice is; the top passes every sign-off check but its size ceiling. The RTL is frozen at commit 7ff08cc (one later change, for a failing gate-level test, is named in its commit), with outlines of 117.342 x 190.62 um a slice and 508.302 x 254.07 um for the top, set from areas measured in the flow. Both levels are routed to GDS with no router markers. **aft_slice is signed off**: its database is slice ECO 8, made from route 3 by timing ECOs on sign-off's own parasitics (`make slice-eco`) and a threshold-voltage stage (`make slice-vt`) that swaps RVT and LVT cells of one footprint without touching a wire; its whole sign-off run (commit fa15107, recorded in `runs/signoff.csv`) reads SIGNOFF PASS with 27 checks passed, setup +8.1 ps at SS and hold +8.0 ps at FF. The top's database is top ECO 6's threshold-voltage stage (`build/aft_top_r3_eco6_vt`): top route 3, then ECO 3, the threshold-voltage stage (vt 1), ECO 5 and ECO 6, each on sign-off's parasitics of the database before it, and the threshold-voltage stage again; ECO 6 feeds the clock repeaters above the die's south-edge port registers from one level higher (`make top-eco`, `make top-vt`); its GDS is merged with slice ECO 8's. Its whole sign-off run against slice ECO 8's views (commit 82b099c, recorded) reads SIGNOFF OPEN with 28 checks passed, DRC (on the deck's 266 of the die's 1,326 windows), LVS, IR, levels, setup (+4.6 ps at SS), hold (+10.2 ps at FF), slew and port skew (57.9 ps on core_clk, 23.0 ps on mesh_clk, at SS) among them, and one open: the size ceiling, 47,041 cells against 45,000. Branch `top-size` holds a cheaper queue-count update that synthesizes to 39,730 cells by the same count (next state proven equal, bench passes); it has not been through the flow past synthesis, so the RTL on `main` and the databases stay as they are. Flat timing of the two levels fails by -21.8 ps setup at SS and -9.7 ps hold at FF, from the slew at the clock pins of u_slice0 and u_slice3, which the top's tree reaches over 160 um of wire. The picture shows the routed top (top route 3); `runs/aft_top_eco6_vt.png` and `runs/aft_slice_eco8.png` show the final databases. The open items stand in `signoff/pending`.
+The design is **not signed off**: the slice is; the top passes every sign-off check but its size ceiling. The RTL is frozen at commit 7ff08cc (one later change, for a failing gate-level test, is named in its commit), with outlines of 117.342 x 190.62 um a slice and 508.302 x 254.07 um for the top, set from areas measured in the flow. Both levels are routed to GDS with no router markers. **aft_slice is signed off**: its database is slice ECO 8, made from route 3 by timing ECOs on sign-off's own parasitics (`make slice-eco`) and a threshold-voltage stage (`make slice-vt`) that swaps RVT and LVT cells of one footprint without touching a wire; its whole sign-off run (commit fa15107, recorded in `runs/signoff.csv`) reads SIGNOFF PASS with 27 checks passed, setup +8.1 ps at SS and hold +8.0 ps at FF. The top's database is top ECO 6's threshold-voltage stage (`build/aft_top_r3_eco6_vt`): top route 3, then ECO 3, the threshold-voltage stage (vt 1), ECO 5 and ECO 6, each on sign-off's parasitics of the database before it, and the threshold-voltage stage again; ECO 6 feeds the clock repeaters above the die's south-edge port registers from one level higher (`make top-eco`, `make top-vt`); its GDS is merged with slice ECO 8's. Its whole sign-off run against slice ECO 8's views (commit 82b099c, recorded) reads SIGNOFF OPEN with 28 checks passed, DRC (on the deck's 266 of the die's 1,326 windows), LVS, IR, levels, setup (+4.6 ps at SS), hold (+10.2 ps at FF), slew and port skew (57.9 ps on core_clk, 23.0 ps on mesh_clk, at SS) among them, and one open: the size ceiling, 47,041 cells against 45,000. Branch `top-size` holds a cheaper queue-count update that synthesizes to 39,730 cells by the same count (next state proven equal, bench passes); it has not been through the flow past synthesis, so the RTL on `main` and the databases stay as they are. Flat timing of the two levels fails on it by -21.8 ps setup at SS and -9.7 ps hold at FF, from the slew at the clock pins of u_slice0 and u_slice3, which the top's tree reaches over 160 um of wire. Top ECO 7 buffers those two pins along the way and beside them and keeps the slices' latency, and its threshold-voltage stage (`build/aft_top_r3_eco7_vt`) passes sign-off's timing, clocks and electrical checks alone (setup +11.5 ps, hold +10.6 ps at FF) and cuts flat timing to one setup miss of 17.4 ps with hold passing; it has no GDS and no whole sign-off run yet. The picture shows the routed top (top route 3); `runs/aft_top_eco6_vt.png` and `runs/aft_slice_eco8.png` show the final databases. The open items stand in `signoff/pending`.
 
 ## Targets and results
 
@@ -54,7 +54,7 @@ These scripts cover what the sign-off command does not measure.
 | `scripts/check_pin_order.py` | the top's north pins against `flow/aft_top/pins.txt` | passes top route 3, top vt 1, top ECO 5 and top ECO 6's threshold-voltage stage (240 bits); seen to fail on a bad input |
 | `scripts/xcheck/xcheck.py` | a four-state Icarus simulation in which no control output is unknown after reset | passes on commit 5c885a4 |
 | `scripts/scan/scan_shift.py` | traces every chain of a stitched netlist and shifts a pattern through all of them in Verilator, at both levels | passes the routed databases of slice ECO 8 (4 chains) and of top vt 1, top ECO 5 and top ECO 6's threshold-voltage stage with slice ECO 8 (20 chains through the routed slices), as it did routes 3; takes the kit's hold buffers (HBnxp67) as buffers since slice ECO 8 put them on the chains; seen to fail on cut, swapped and disabled links |
-| `scripts/flat_timing/flat_timing.py` | both levels' netlists and SPEF in one `sta` session per mode and corner, with the paths across the slice boundary; port budgets count from the top's own registers, as in the top's sign-off run | fails on the runs of slice ECO 8 with top ECO 5 and with top ECO 6's threshold-voltage stage: -21.8 ps setup at SS and -9.7 ps hold at FF in both modes, from the slew at the slices' clock pins (run record "aft_top ECO 5's whole run, flat timing and ECO 6"); before the budgets were narrowed to the top's registers, -32.2 ps setup and -64.1 ps hold at SS on slice ECO 8 and top vt 1 |
+| `scripts/flat_timing/flat_timing.py` | both levels' netlists and SPEF in one `sta` session per mode and corner, with the paths across the slice boundary; port budgets count from the top's own registers, as in the top's sign-off run | fails on the runs of slice ECO 8 with top ECO 5 and with top ECO 6's threshold-voltage stage: -21.8 ps setup at SS and -9.7 ps hold at FF in both modes, from the slew at the slices' clock pins (run record "aft_top ECO 5's whole run, flat timing and ECO 6"); before the budgets were narrowed to the top's registers, -32.2 ps setup and -64.1 ps hold at SS on slice ECO 8 and top vt 1; on top ECO 7's threshold-voltage stage (clock pins of the outer slices buffered, no whole run) one setup miss of -17.4 ps at SS (scan_in[14] into u_slice3) and hold passes |
 | `scripts/ir_sum.py` | the slice's IR drop added to the top's against 3% of the supply | passes: 1.68% on VDD and 1.73% on VSS from the whole runs of slice ECO 8 and top ECO 6's threshold-voltage stage (the same with top vt 1 and top ECO 5) (1.31% and 1.10% from slice vt 2 and top vt 1 without DRC); failed at 3.03% on VSS with an earlier bump list (run record "aft_top grid and ECO 1") |
 | `scripts/power_sources.py` | writes the top's feed points on its M9 straps at the chip's bump grid into the sign-off settings | the same points come out of the frozen outline's grid (top place 6) and of top place 5's |
 | `flow/scripts/check_flow.py` | unconstrained endpoints, constraints that match nothing, illegal macros and unconnected supplies at global placement | in CI |
