@@ -1,5 +1,5 @@
-aft_top ECO 5's whole run, flat timing and ECO 6
-=================================================
+aft_top ECO 5's whole run, flat timing, ECOs 6 and 7
+====================================================
 
 Top ECO 5's whole run
 ---------------------
@@ -120,4 +120,4 @@ Sign-off's timing checks alone (``build/signoff/top_eco7_rc``) missed setup by 2
   shift  FF          812.1        0.0        6.8        0.0       3391.3         6.8      459
   func SS setup violators by start>end: top>u_slice3 1
 
-The 35 setup misses inside and out of the slices and all hold misses are gone; one path is left, from scan_in[14] into u_slice3's own scan_out[2] register through the slice's scan_in[2] pin (-17.4 ps flat; the top's run reads it through the slice's view with its 11.5 ps of slack to spare at worst). ECO 7's threshold-voltage stage is the better database, but it has no GDS and no whole sign-off run (DRC, LVS and the rest), which did not fit in the session; ECO 6's threshold-voltage stage stays the recorded one.
+The 38 setup misses (26 inside u_slice3, 9 inside u_slice0, 3 from u_slice0 into the top) and 24 hold misses of ECO 6's threshold-voltage stage are gone; one path is left, from scan_in[14] into u_slice3's own scan_out[2] register through the slice's scan_in[2] pin (-17.4 ps flat; the top's run reads it through the slice's view with its 11.5 ps of slack to spare at worst). ECO 7's threshold-voltage stage is the better database, but it has no GDS and no whole sign-off run (DRC, LVS and the rest), which did not fit in the session; ECO 6's threshold-voltage stage stays the recorded one.

@@ -54,7 +54,7 @@ These scripts cover what the sign-off command does not measure.
 | `scripts/check_pin_order.py` | the top's north pins against `flow/aft_top/pins.txt` | passes top route 3, top vt 1, top ECO 5 and top ECO 6's threshold-voltage stage (240 bits); seen to fail on a bad input |
 | `scripts/xcheck/xcheck.py` | a four-state Icarus simulation in which no control output is unknown after reset | passes on commit 5c885a4 |
 | `scripts/scan/scan_shift.py` | traces every chain of a stitched netlist and shifts a pattern through all of them in Verilator, at both levels | passes the routed databases of slice ECO 8 (4 chains) and of top vt 1, top ECO 5 and top ECO 6's threshold-voltage stage with slice ECO 8 (20 chains through the routed slices), as it did routes 3; takes the kit's hold buffers (HBnxp67) as buffers since slice ECO 8 put them on the chains; seen to fail on cut, swapped and disabled links |
-| `scripts/flat_timing/flat_timing.py` | both levels' netlists and SPEF in one `sta` session per mode and corner, with the paths across the slice boundary; port budgets count from the top's own registers, as in the top's sign-off run | fails on the runs of slice ECO 8 with top ECO 5 and with top ECO 6's threshold-voltage stage: -21.8 ps setup at SS and -9.7 ps hold at FF in both modes, from the slew at the slices' clock pins (run record "aft_top ECO 5's whole run, flat timing and ECO 6"); before the budgets were narrowed to the top's registers, -32.2 ps setup and -64.1 ps hold at SS on slice ECO 8 and top vt 1; on top ECO 7's threshold-voltage stage (clock pins of the outer slices buffered, no whole run) one setup miss of -17.4 ps at SS (scan_in[14] into u_slice3) and hold passes |
+| `scripts/flat_timing/flat_timing.py` | both levels' netlists and SPEF in one `sta` session per mode and corner, with the paths across the slice boundary; port budgets count from the top's own registers, as in the top's sign-off run | fails on the runs of slice ECO 8 with top ECO 5 and with top ECO 6's threshold-voltage stage: -21.8 ps setup at SS and -9.7 ps hold at FF in both modes, from the slew at the slices' clock pins (run record "aft_top ECO 5's whole run, flat timing, ECOs 6 and 7"); before the budgets were narrowed to the top's registers, -32.2 ps setup and -64.1 ps hold at SS on slice ECO 8 and top vt 1; on top ECO 7's threshold-voltage stage (clock pins of the outer slices buffered, no whole run) one setup miss of -17.4 ps at SS (scan_in[14] into u_slice3) and hold passes |
 | `scripts/ir_sum.py` | the slice's IR drop added to the top's against 3% of the supply | passes: 1.68% on VDD and 1.73% on VSS from the whole runs of slice ECO 8 and top ECO 6's threshold-voltage stage (the same with top vt 1 and top ECO 5) (1.31% and 1.10% from slice vt 2 and top vt 1 without DRC); failed at 3.03% on VSS with an earlier bump list (run record "aft_top grid and ECO 1") |
 | `scripts/power_sources.py` | writes the top's feed points on its M9 straps at the chip's bump grid into the sign-off settings | the same points come out of the frozen outline's grid (top place 6) and of top place 5's |
 | `flow/scripts/check_flow.py` | unconstrained endpoints, constraints that match nothing, illegal macros and unconnected supplies at global placement | in CI |
