@@ -111,7 +111,7 @@ A first try with one BUFx12f beside each of the two pins (commit 92039a0) clocke
   [INFO FLW-0971] after, slow: setup -22.1 ps, hold 11.8 ps
   [INFO FLW-0971] after, fast: setup 115.6 ps, hold 8.2 ps
 
-Sign-off's timing checks alone (``build/signoff/top_eco7_rc``) missed setup by 22.1 ps (u_slice0's ``pop_slot[1]`` into the crossbar, 4 endpoints) and slew at 2 pins. The threshold-voltage stage on it with those parasitics (``build/aft_top_r3_eco7_vt``, database only, no final report or GDS) took 35 cells to LVT and 5 back to RVT, and sign-off's parasitics, slack, clocks and electrical checks on it (``build/signoff/top_eco7vt_rc``) pass: setup +11.5 ps at SS, hold +13.6 ps at SS and +10.6 ps at FF, worst slew 0.306 ns, port skew 57.9 and 22.7 ps. Flat timing with slice ECO 8 (``--out build/flat_eco7vt``)::
+Sign-off's timing checks alone (``build/signoff/top_eco7_rc``) missed setup by 22.1 ps (u_slice0's ``pop_slot[1]`` into the crossbar, 4 endpoints) and slew at 2 pins. The threshold-voltage stage on it with those parasitics (``build/aft_top_r3_eco7_vt``, written first as a database alone, its final report and GDS later) took 35 cells to LVT and 5 back to RVT, and sign-off's parasitics, slack, clocks and electrical checks on it (``build/signoff/top_eco7vt_rc``) pass: setup +11.5 ps at SS, hold +13.6 ps at SS and +10.6 ps at FF, worst slew 0.306 ns, port skew 57.9 and 22.7 ps. Flat timing with slice ECO 8 (``--out build/flat_eco7vt``)::
 
   mode   corner  setup WNS        TNS   hold WNS        TNS  cross setup  cross hold  seconds
   func   SS          -17.4      -17.4       13.1        0.0        -17.4        28.0      439
@@ -120,4 +120,17 @@ Sign-off's timing checks alone (``build/signoff/top_eco7_rc``) missed setup by 2
   shift  FF          812.1        0.0        6.8        0.0       3391.3         6.8      459
   func SS setup violators by start>end: top>u_slice3 1
 
-The 38 setup misses (26 inside u_slice3, 9 inside u_slice0, 3 from u_slice0 into the top) and 24 hold misses of ECO 6's threshold-voltage stage are gone; one path is left, from scan_in[14] into u_slice3's own scan_out[2] register through the slice's scan_in[2] pin (-17.4 ps flat; the top's run reads it through the slice's view with its 11.5 ps of slack to spare at worst). ECO 7's threshold-voltage stage is the better database, but it has no GDS and no whole sign-off run (DRC, LVS and the rest), which did not fit in the session; ECO 6's threshold-voltage stage stays the recorded one.
+The 38 setup misses (26 inside u_slice3, 9 inside u_slice0, 3 from u_slice0 into the top) and 24 hold misses of ECO 6's threshold-voltage stage are gone; one path is left, from scan_in[14] into u_slice3's own scan_out[2] register through the slice's scan_in[2] pin (-17.4 ps flat; the top's run reads it through the slice's view with its 11.5 ps of slack to spare at worst). ECO 7's threshold-voltage stage is the better database, but it has no whole sign-off run; ECO 6's threshold-voltage stage stays the recorded one.
+
+With its GDS written (merged with slice ECO 8's), sign-off ran every check on ECO 7's threshold-voltage stage but DRC and the bench, coverage and mutant checks of the unchanged RTL (``--only``, 14 jobs, out folder ``build/signoff/top_eco7vt_nodrc``, about 20 minutes)::
+
+  OPEN  size         1 of 2 items passed, 43 s
+  PASS  slack        42 of 42 items passed, 219 s
+  PASS  clocks       16 of 16 items passed, 790 s
+  PASS  routing      6 of 6 items passed, 947 s
+  PASS  ir           2 of 2 items passed, 1087 s
+  PASS  lvs          7 of 7 items passed, 1221 s
+  PASS  levels       1 of 1 items passed, 0 s
+  SIGNOFF PARTIAL aft_top (not signed off): 23 passed; open: size; not run: bench, coverage, mutants, frozen, antenna, drc, rebuilt, goals, faults, record
+
+DRC, the one check of the layout left, takes about 75 minutes here and was not run, so this database is not the recorded one.

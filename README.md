@@ -4,7 +4,7 @@ The atomic flow tracker sits beside the scheduler of a server processor's hardwa
 
 ![aft_top routed, with the four slices along the south and the M8 and M9 grid](runs/aft_top_route.png)
 
-The design is **not signed off**: the slice is; the top passes every sign-off check but its size ceiling. The RTL is frozen at commit 7ff08cc (one later change, for a failing gate-level test, is named in its commit), with outlines of 117.342 x 190.62 um a slice and 508.302 x 254.07 um for the top, set from areas measured in the flow. Both levels are routed to GDS with no router markers. **aft_slice is signed off**: its database is slice ECO 8, made from route 3 by timing ECOs on sign-off's own parasitics (`make slice-eco`) and a threshold-voltage stage (`make slice-vt`) that swaps RVT and LVT cells of one footprint without touching a wire; its whole sign-off run (commit fa15107, recorded in `runs/signoff.csv`) reads SIGNOFF PASS with 27 checks passed, setup +8.1 ps at SS and hold +8.0 ps at FF. The top's database is top ECO 6's threshold-voltage stage (`build/aft_top_r3_eco6_vt`): top route 3, then ECO 3, the threshold-voltage stage (vt 1), ECO 5 and ECO 6, each on sign-off's parasitics of the database before it, and the threshold-voltage stage again; ECO 6 feeds the clock repeaters above the die's south-edge port registers from one level higher (`make top-eco`, `make top-vt`); its GDS is merged with slice ECO 8's. Its whole sign-off run against slice ECO 8's views (commit 82b099c, recorded) reads SIGNOFF OPEN with 28 checks passed, DRC (on the deck's 266 of the die's 1,326 windows), LVS, IR, levels, setup (+4.6 ps at SS), hold (+10.2 ps at FF), slew and port skew (57.9 ps on core_clk, 23.0 ps on mesh_clk, at SS) among them, and one open: the size ceiling, 47,041 cells against 45,000. Branch `top-size` holds a cheaper queue-count update that synthesizes to 39,730 cells by the same count (next state proven equal, bench passes); it has not been through the flow past synthesis, so the RTL on `main` and the databases stay as they are. Flat timing of the two levels fails on it by -21.8 ps setup at SS and -9.7 ps hold at FF, from the slew at the clock pins of u_slice0 and u_slice3, which the top's tree reaches over 160 um of wire. Top ECO 7 buffers those two pins along the way and beside them and keeps the slices' latency, and its threshold-voltage stage (`build/aft_top_r3_eco7_vt`) passes sign-off's timing, clocks and electrical checks alone (setup +11.5 ps, hold +10.6 ps at FF) and cuts flat timing to one setup miss of 17.4 ps with hold passing; it has no GDS and no whole sign-off run yet. The picture shows the routed top (top route 3); `runs/aft_top_eco6_vt.png` and `runs/aft_slice_eco8.png` show the final databases. The open items stand in `signoff/pending`.
+The design is **not signed off**: the slice is; the top passes every sign-off check but its size ceiling. The RTL is frozen at commit 7ff08cc (one later change, for a failing gate-level test, is named in its commit), with outlines of 117.342 x 190.62 um a slice and 508.302 x 254.07 um for the top, set from areas measured in the flow. Both levels are routed to GDS with no router markers. **aft_slice is signed off**: its database is slice ECO 8, made from route 3 by timing ECOs on sign-off's own parasitics (`make slice-eco`) and a threshold-voltage stage (`make slice-vt`) that swaps RVT and LVT cells of one footprint without touching a wire; its whole sign-off run (commit fa15107, recorded in `runs/signoff.csv`) reads SIGNOFF PASS with 27 checks passed, setup +8.1 ps at SS and hold +8.0 ps at FF. The top's database is top ECO 6's threshold-voltage stage (`build/aft_top_r3_eco6_vt`): top route 3, then ECO 3, the threshold-voltage stage (vt 1), ECO 5 and ECO 6, each on sign-off's parasitics of the database before it, and the threshold-voltage stage again; ECO 6 feeds the clock repeaters above the die's south-edge port registers from one level higher (`make top-eco`, `make top-vt`); its GDS is merged with slice ECO 8's. Its whole sign-off run against slice ECO 8's views (commit 82b099c, recorded) reads SIGNOFF OPEN with 28 checks passed, DRC (on the deck's 266 of the die's 1,326 windows), LVS, IR, levels, setup (+4.6 ps at SS), hold (+10.2 ps at FF), slew and port skew (57.9 ps on core_clk, 23.0 ps on mesh_clk, at SS) among them, and one open: the size ceiling, 47,041 cells against 45,000. Branch `top-size` holds a cheaper queue-count update that synthesizes to 39,730 cells by the same count (next state proven equal, bench passes); it has not been through the flow past synthesis, so the RTL on `main` and the databases stay as they are. Flat timing of the two levels fails on it by -21.8 ps setup at SS and -9.7 ps hold at FF, from the slew at the clock pins of u_slice0 and u_slice3, which the top's tree reaches over 160 um of wire. Top ECO 7 buffers those two pins along the way and beside them and keeps the slices' latency, and its threshold-voltage stage (`build/aft_top_r3_eco7_vt`) passes sign-off's timing, clocks and electrical checks alone (setup +11.5 ps, hold +10.6 ps at FF) and cuts flat timing to one setup miss of 17.4 ps with hold passing; a sign-off run of every check but DRC and the RTL's bench, coverage and mutants passes on it but for size, and DRC has not been run on it. The picture shows the routed top (top route 3); `runs/aft_top_eco6_vt.png` and `runs/aft_slice_eco8.png` show the final databases. The open items stand in `signoff/pending`.
 
 ## Targets and results
 
