@@ -134,3 +134,21 @@ With its GDS written (merged with slice ECO 8's), sign-off ran every check on EC
   SIGNOFF PARTIAL aft_top (not signed off): 23 passed; open: size; not run: bench, coverage, mutants, frozen, antenna, drc, rebuilt, goals, faults, record
 
 DRC, the one check of the layout left, takes about 75 minutes here and was not run, so this database is not the recorded one.
+
+ECO 7's threshold-voltage stage: whole run
+------------------------------------------
+
+Sign-off's whole run on ``build/aft_top_r3_eco7_vt`` against slice ECO 8's views, with ``--record`` (commit e6b2658, nine jobs on cores 0 to 8, 68 minutes, out folder ``build/signoff/aft_top``; ECO 6's threshold-voltage stage's run folder was kept as ``build/signoff/aft_top_eco6vt``)::
+
+  OPEN  size         1 of 2 items passed, 36 s
+  PASS  slack        42 of 42 items passed, 252 s
+  PASS  clocks       16 of 16 items passed, 1028 s
+  PASS  coverage     3 of 3 items passed, 1057 s
+  PASS  ir           2 of 2 items passed, 1636 s
+  PASS  mutants      2 of 2 items passed, 1884 s
+  PASS  lvs          7 of 7 items passed, 1979 s
+  PASS  drc          3 of 3 items passed, 4082 s
+          note: the deck ran on 266 of the die's 1326 windows; --seed draws others
+  SIGNOFF OPEN aft_top (not signed off): 28 passed; open: size; not applicable: frozen, antenna, rebuilt, faults, record
+
+Its items: setup +11.5 ps at SS (scan_in[14] into u_slice3's scan_in[2] pin), hold +13.6 ps at SS and +10.6 ps at FF, worst slew 0.306 ns at SS (at most 0.32), port skew at SS 57.9 ps on core_clk (at most 62.5) and 22.7 ps on mesh_clk (at most 50), IR drop 1.33% on VDD and 1.36% on VSS, lines 97.8% and branches 95.7%, mutants 86.7% (26 of 30) and 90% (18 of 20), power 245.1 mW. The open item is the size ceiling alone (47,041 cells against 45,000, from route 3's synthesis, which every top ECO database carries). This database replaces ECO 6's threshold-voltage stage as the top's recorded one.
