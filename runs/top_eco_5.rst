@@ -152,3 +152,5 @@ Sign-off's whole run on ``build/aft_top_r3_eco7_vt`` against slice ECO 8's views
   SIGNOFF OPEN aft_top (not signed off): 28 passed; open: size; not applicable: frozen, antenna, rebuilt, faults, record
 
 Its items: setup +11.5 ps at SS (scan_in[14] into u_slice3's scan_in[2] pin), hold +13.6 ps at SS and +10.6 ps at FF, worst slew 0.306 ns at SS (at most 0.32), port skew at SS 57.9 ps on core_clk (at most 62.5) and 22.7 ps on mesh_clk (at most 50), IR drop 1.33% on VDD and 1.36% on VSS, lines 97.8% and branches 95.7%, mutants 86.7% (26 of 30) and 90% (18 of 20), power 245.1 mW. The open item is the size ceiling alone (47,041 cells against 45,000, from route 3's synthesis, which every top ECO database carries). This database replaces ECO 6's threshold-voltage stage as the top's recorded one.
+
+On this run's folder, the project's own checks pass: ``check_slvt.py`` (98,355 RVT and 100,378 LVT instances, no SLVT), ``check_pin_order.py`` (240 bits), ``check_floorplan.py`` (every item, 76.5% with the slices as macros, channels 11.83 um), ``scan_shift.py`` with slice ECO 8's database (20 chains, 272 s) and ``ir_sum.py`` (1.68% on VDD, 1.73% on VSS, against 3%). Flat timing with slice ECO 8 (``--out build/flat_eco7vt_whole``) reads as it did on the timing checks' parasitics: func SS setup -17.4 ps on the one path from scan_in[14], every other mode and corner passes, hold +6.8 ps at FF.
