@@ -37,6 +37,8 @@
       "rtl/aft_req_lane.sv",
       "rtl/aft_cfg_lookup.sv",
       "rtl/aft_slot_calc.sv",
+      "rtl/aft_count_release.sv",
+      "rtl/aft_count_array.sv",
       "rtl/aft_queue_count.sv",
       "rtl/aft_steer.sv",
       "rtl/aft_crossbar.sv",

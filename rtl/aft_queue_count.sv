@@ -3,8 +3,8 @@
 // reservations made in the cycle of the read and, when both lanes carry the queue,
 // the first one's in arbitration order (older first, then lane 0). Releases take
 // effect one edge after they leave the response and credit output registers. Each
-// count sums its own hits from nibble decodes of the six queue numbers, and the
-// counts sit in groups of 16 behind clock gates.
+// count sums its own hits from nibble decodes of the six queue numbers in
+// aft_count_array.
 module aft_queue_count (
   input  logic       clk,
   input  logic       rst_n,
@@ -96,88 +96,29 @@ module aft_queue_count (
     assign reserve_member[lane] = {15'd0, reserve[lane] & rst_n} << e1_queue[lane][3:0];
   end
 
-  // Count update
-  for (genvar group = 0; group < GROUPS; group++) begin : g_group
-    logic group_enable;
-    logic group_clock;
+  // Counts, with a clock gate for each group of 16
+  logic [15:0] group_enable;
 
-    assign group_enable = !rst_n
-                        | (e1_valid[0] && e1_queue[0][7:4] == 4'(group))
-                        | (e1_valid[1] && e1_queue[1][7:4] == 4'(group))
-                        | (release_valid[0] && release_queue[0][7:4] == 4'(group))
-                        | (release_valid[1] && release_queue[1][7:4] == 4'(group))
-                        | (release_valid[2] && release_queue[2][7:4] == 4'(group))
-                        | (release_valid[3] && release_queue[3][7:4] == 4'(group));
-
-    aft_clock_gate u_gate (
-      .clk         (clk),
-      .enable      (group_enable),
-      .test_enable (scan_en),
-      .gated_clk   (group_clock)
-    );
-
-    for (genvar member = 0; member < GROUP_SIZE; member++) begin : g_queue
-      logic [3:0] release_hit;
-      logic [1:0] reserve_hit;
-      logic [2:0] released;
-      logic [1:0] reserved;
-      logic [3:0] low_released;
-      logic [4:0] low_next;
-      logic       high_zero;
-      logic       clamp;
-      logic       carry;
-      logic       borrow;
-      logic [4:0] toggle;
-      logic [7:0] count_next;
-      logic [7:0] count_n_q;
-
-      // The flops hold the count inverted, so that the kit's QN-only flops
-      // drive the reads without inverters.
-      assign count[group * GROUP_SIZE + member] = ~count_n_q;
-
-      always_comb begin
-        for (int source = 0; source < 4; source++) begin
-          release_hit[source] = release_group[source][group] & release_member[source][member];
-        end
-        for (int lane = 0; lane < 2; lane++) begin
-          reserve_hit[lane] = reserve_group[lane][group] & reserve_member[lane][member];
-        end
-      end
-
-      // Sums of the hits
-      assign released[0] = ^release_hit;
-      assign released[1] = ((release_hit[0] & release_hit[1]) ^ (release_hit[2] & release_hit[3]))
-                         | ((release_hit[0] ^ release_hit[1]) & (release_hit[2] ^ release_hit[3]));
-      assign released[2] = &release_hit;
-      assign reserved[0] = reserve_hit[0] ^ reserve_hit[1];
-      assign reserved[1] = reserve_hit[0] & reserve_hit[1];
-
-      // Low three bits, releases first
-      assign low_released = {1'b0, count[group * GROUP_SIZE + member][2:0]} - {1'b0, released};
-      assign low_next = {low_released[3], low_released} + {3'b0, reserved};
-      assign high_zero = count[group * GROUP_SIZE + member][7:3] == 5'd0;
-      // Reset clears the count as a clamp does, with the hits held off
-      // and the high bits masked.
-      assign clamp = (high_zero & low_released[3]) | !rst_n;
-      assign carry = low_next[3] & !low_next[4];
-      assign borrow = low_next[4] & !high_zero;
-
-      // High five bits step by one
-      always_comb begin
-        toggle[0] = carry | borrow;
-        for (int bit_index = 1; bit_index < 5; bit_index++) begin
-          toggle[bit_index] = toggle[bit_index - 1]
-                            & (count[group * GROUP_SIZE + member][bit_index + 2] ^ borrow);
-        end
-      end
-
-      assign count_next[7:3] = (count[group * GROUP_SIZE + member][7:3] ^ toggle) & {5{rst_n}};
-      assign count_next[2:0] = clamp ? {1'b0, reserved} : low_next[2:0];
-
-      always_ff @(posedge group_clock) begin
-        count_n_q <= ~count_next;
-      end
-    end
+  for (genvar group = 0; group < GROUPS; group++) begin : g_enable
+    assign group_enable[group] = !rst_n
+                               | (e1_valid[0] && e1_queue[0][7:4] == 4'(group))
+                               | (e1_valid[1] && e1_queue[1][7:4] == 4'(group))
+                               | (release_valid[0] && release_queue[0][7:4] == 4'(group))
+                               | (release_valid[1] && release_queue[1][7:4] == 4'(group))
+                               | (release_valid[2] && release_queue[2][7:4] == 4'(group))
+                               | (release_valid[3] && release_queue[3][7:4] == 4'(group));
   end
+
+  aft_count_array u_counts (
+    .clk            (clk),
+    .rst_n          (rst_n),
+    .scan_en        (scan_en),
+    .group_enable   (group_enable),
+    .release_group  (release_group),
+    .release_member (release_member),
+    .reserve_group  (reserve_group),
+    .reserve_member (reserve_member),
+    .count          (count)
+  );
 
 endmodule

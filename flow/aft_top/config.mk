@@ -56,9 +56,12 @@ export SYNTH_KEEP_MODULES      = aft_sync aft_reset_sync
 export ADDER_MAP_FILE =
 export SYNTH_ARGS     = -noabc
 export ABC_AREA       = 1
-# Modules with slack to spare, mapped for area. The count reads stay on the
-# delay script: mapped by area they missed by 97 ps after placement.
-export SYNTH_AREA_MODULES = aft_cred_merge aft_mesh_fifo
+# Modules mapped for area: those with slack to spare, and the count update in
+# its two modules. The update's reservation logic stays a few levels deep
+# because the release arithmetic is mapped apart from it. On the delay script
+# the update took 10,000 cells more. The count reads stay on the delay script:
+# mapped by area they missed by 97 ps after placement.
+export SYNTH_AREA_MODULES = aft_cred_merge aft_mesh_fifo aft_count_array aft_count_release
 
 # Floorplan
 # Outline at RTL freeze, 2:1 with the long side north: four slices of
