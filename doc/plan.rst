@@ -137,6 +137,8 @@ The inflight limit applies to a queue's total events in flight, over all its slo
 
 A count only grows when it is below the queue's limit, and the limit is at most 255, which makes eight bits enough. A slot's count is at most its queue's count, and the slot entry's 8-bit count cannot wrap either. The releases come from the merge east of the centre while the counts sit at the west end, and that trip may take an extra register.
 
+The releases leave registers at the start of the cycle, while the reservations come from the limit check late in it. Each count is therefore updated in two steps. The cycle's releases are first taken from the count's low three bits, which gives a signed result between -4 and 7 (``aft_count_release``). The reservations then only finish the update (``aft_count_array``): they set the new low bits, and a carry or borrow out of the low bits steps the high five bits by one. The step uses prefixes of the high bits that the flops give directly, so a reservation passes only a few levels before the count's flops. A count that the releases would take below zero stops at zero and then takes the cycle's reservations. For example, a count of 9 (high bits 1, low bits 1) with three releases and one reservation has low bits 1 - 3 + 1 = -1. It borrows from the high bits and becomes 7.
+
 Sustained rates
 ---------------
 
@@ -449,11 +451,11 @@ The requirements estimate 24,000 cells a slice and 15,000 for the top's own logi
 level               requirements  limits' plan     size check ceiling   measured
 ==================  ============  ===============  ===================  ==========
 ``aft_slice``       24,000        48,000           72,000               63,256
-``aft_top``         15,000        30,000           45,000               48,990
-block               111,000       222,000          333,000              302,014
+``aft_top``         15,000        30,000           45,000               39,732
+block               111,000       222,000          333,000              292,756
 ==================  ============  ===============  ===================  ==========
 
-The slice passes the size check (63,256 < 72,000, synthesis of commit 9c0423a). The top does not (48,990 > 45,000, synthesis of commit 400f860).
+The slice passes the size check (63,256 < 72,000, synthesis of commit 9c0423a), and so does the top's synthesis (39,732 < 45,000, commit 8dedd88). The top's counts leave out buffers and ties, as the size check does.
 
 =====================================  ==========  ==========
 unit of ``aft_slice``                  cells       share
@@ -473,18 +475,19 @@ A slice has 7,757 flops and 341 clock gates. Its excess over the limits' plan, 1
 =====================================  ==========  ==========
 unit of ``aft_top``                    cells       share
 =====================================  ==========  ==========
-queue inflight counts, update          25,751      53%
-queue inflight counts, two reads       2,732       6%
-credit merge                           7,830       16%
-crossing FIFO                          5,272       11%
-request lanes, two                     3,195       7%
-crossbar                               2,462       5%
-other logic of the top                 1,673       3%
-synchronizers                          73
+queue inflight counts, update          11,895      30%
+queue inflight counts, releases        4,864       12%
+queue inflight counts, reads, check    4,437       11%
+credit merge                           6,950       17%
+crossing FIFO                          4,698       12%
+request lanes, two                     2,964       7%
+crossbar                               2,290       6%
+other logic of the top                 1,562       4%
+synchronizers                          70
 macros                                 2
 =====================================  ==========  ==========
 
-The top has 5,490 flops. The queue inflight counts are most of it, because each of the 256 counts sums two reservations and four releases in every cycle. Two attempts brought the top from 60,951 to 48,990 cells. The first rebuilt the counts (nibble decodes for the reads, counts stored inverted for the flops' QN outputs, hand-built update logic), 39,384 to 30,095 cells. The second maps the units with slack to spare by area (the two count reads, the credit merge and the crossing FIFO). Mapping the count update by area as well would bring the top to 42,359 cells, but it delays the update by 150 ps at synthesis on what is the top's critical path after placement, so we don't. The remaining miss needs a cheaper update, for example one that applies the four releases over two cycles, which changes when a release takes effect at the ports. This is an open item.
+The top has 5,490 flops. The queue inflight counts are half of its logic, because each of the 256 counts sums two reservations and four releases in every cycle. Three steps brought the top from 60,951 to 39,732 cells. The first rebuilt the counts (nibble decodes for the reads, counts stored inverted for the flops' QN outputs, hand-built update logic), 39,384 to 30,095 cells. The second maps the units with slack to spare by area (the credit merge and the crossing FIFO). The third splits the count update into its release and reservation steps (see "Queue inflight counts") and takes 7,311 cells off. Both steps are mapped by area, each in its own module. Mapped by area as one module, the update's reservation path was merged into ten levels, which left the counts 20 ps slower than before, and on the delay script the update takes 10,000 cells more. Apart, the reservation path keeps its few levels. In a timing check of the synthesized top at SS with ideal clocks and no wires, the counts' worst endpoint has 416 ps of slack, against 361 ps before the split. The count reads stay on the delay script, because mapped by area they missed by 97 ps after placement.
 
 Port records
 ------------
