@@ -2247,6 +2247,43 @@ module aft_tb;
     core_rst_n = 1'b1;
     recover_core();
     drain();
+
+    // Queue q takes slot 16q + q % 4 alone and port q / 16 of slice q % 4, which
+    // holds the events of four queues in its 128 entries.
+    begin_case("every queue: eight events in flight over a core reset");
+    layout_port.delete();
+    layout_base.delete();
+    layout_size.delete();
+    standard_layout(16, 128);
+    for (int s = 0; s < 4; s++)
+      for (int r = 0; r < 16; r++)
+        remember_port(ports_of_slice[s][r], r * 128, 128);
+    for (int q = 0; q < 256; q++)
+      queue_config(q, 16 * q + q % 4, 0, 255);
+    config_sync();
+    every_queue_requests(8, 0);
+    pulse_core(10.0);
+    recover_core();
+
+    // A count left over from the reset, or a release lost, refuses one of the eight.
+    begin_case("every queue after the reset: eight events at a limit of eight, twice");
+    for (int q = 0; q < 256; q++)
+      queue_config(q, 16 * q + q % 4, 0, 8);
+    config_sync();
+    for (int round = 0; round < 2; round++) begin
+      every_queue_requests(8, 1);
+      drain();
+    end
+  endtask
+
+  // Requests of every queue on its own slot and port, the queues interleaved so
+  // that neighbours go to other slices. With at_limit, one more request of each
+  // queue follows and is refused at the limit.
+  task automatic every_queue_requests(int count, bit at_limit);
+    for (int i = 0; i < count + at_limit; i++)
+      for (int q = 0; q < 256; q++)
+        req(q % 2, q, 16 * q + q % 4, ports_of_slice[q % 4][q / 16], (i == count) ? 3'b010 : -1);
+    wait_requests(8000);
   endtask
 
   task automatic test_mesh_reset();
