@@ -126,3 +126,13 @@ Whole sign-off run of ECO 8
   SIGNOFF PASS aft_slice: 27 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults, record
 
 Every check that applies passes, DRC and LVS on the 6_final GDS among them, with setup +8.1 ps at SS and hold +8.0 ps at FF; its figures are in ``runs/signoff.csv``. The project's own scan shift (``scripts/scan/scan_shift.py``) first failed on this database: its trace stopped at the kit's hold buffers (HB4xp67), which this repair put on the chains for the first time. They are buffers (``function : "A"``); with them taken as such it passes all four chains (1,943, 1,942, 1,936 and 1,936 flops), and the shift through the Verilator model of the routed netlist passes as before. ``scripts/check_slvt.py`` reads no SLVT instance in the routed database.
+
+After the top's queue-count update was merged (commit 183f737), whose RTL the slice's bench runs, the same command ran again on the same database (five jobs on cores 0 to 4, 42 minutes)::
+
+  PASS  bench        15 of 15 items passed, 766 s
+  PASS  coverage     3 of 3 items passed, 1659 s
+  PASS  drc          3 of 3 items passed, 2339 s
+  PASS  mutants      2 of 2 items passed, 2488 s
+  SIGNOFF PASS aft_slice: 27 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults, record
+
+Its recorded figures equal the first run's; lines 100%, branches 99.4%, mutants 29 of 30 and 19 of 20 caught.
