@@ -52,7 +52,7 @@ top-redo-%: kit
 
 # Timing ECO on a routed level, in a folder of its own beside the run:
 # $(call eco,LEVEL,CPUS,ECO_WORK,SOURCE_RESULTS,SDC,CLOCK_SPLIT,REGRID,SLEW_SPLIT,SETUP_ARGS,PORT_BUFFERS,
-# PORT_SKEW,UNBUFFER,CLOCK_LIFT,PIN_BUFFERS).
+# PORT_SKEW,UNBUFFER,CLOCK_LIFT,PIN_BUFFERS,MACRO_CLOCK_BUFFERS,CLOCK_MOVE).
 # The final report and GDS
 # follow from the ECO's database; the synthesis netlist and scan records are
 # carried over for the checks that read them. The scripts run from a copy in
@@ -64,7 +64,7 @@ for file in 1_2_yosys.v 1_synth.sdc scan_chains.txt clock_period.txt mem.json; d
 	if [ -f $(4)/$$file ]; then cp $(4)/$$file $(3)/results/asap7/$(1)/base/; fi; \
 done
 $(call orfs,$(1),$(2),$(3)) run ECO_SOURCE=$(4) ECO_SDC_FILES=$(5) ECO_SPEF_DIR=$(ECO_SPEF_DIR) \
-	ECO_CLOCK_SPLIT="$(6)" ECO_REGRID=$(7) ECO_SLEW_SPLIT="$(8)" ECO_SETUP_ARGS="$(9)" ECO_PORT_BUFFERS="$(10)" ECO_PORT_SKEW="$(11)" ECO_UNBUFFER="$(12)" ECO_CLOCK_LIFT="$(13)" ECO_PIN_BUFFERS="$(14)" ECO_REROUTE_NETS="$(ECO_REROUTE_NETS)" ECO_DRY_RUN=$(ECO_DRY_RUN) RUN_SCRIPT=$(3)/eco.tcl RUN_LOG_NAME_STEM=6_0_eco
+	ECO_CLOCK_SPLIT="$(6)" ECO_REGRID=$(7) ECO_SLEW_SPLIT="$(8)" ECO_SETUP_ARGS="$(9)" ECO_PORT_BUFFERS="$(10)" ECO_PORT_SKEW="$(11)" ECO_UNBUFFER="$(12)" ECO_CLOCK_LIFT="$(13)" ECO_PIN_BUFFERS="$(14)" ECO_MACRO_CLOCK_BUFFERS="$(15)" ECO_CLOCK_MOVE="$(16)" ECO_REROUTE_NETS="$(ECO_REROUTE_NETS)" ECO_DRY_RUN=$(ECO_DRY_RUN) RUN_SCRIPT=$(3)/eco.tcl RUN_LOG_NAME_STEM=6_0_eco
 $(call orfs,$(1),$(2),$(3)) do-6_report do-gds
 endef
 
@@ -121,11 +121,16 @@ TOP_ECO_CLOCK_LIFT     ?= wire26719 wire26723
 # The clock pins of the two outer slices, which the tree reached over 160 um
 # of wire: two repeaters on the way and three more buffers beside the pin
 TOP_ECO_PIN_BUFFERS    ?= u_slice0/clk BUFx12f_ASAP7_75t_L 2 3 u_slice3/clk BUFx12f_ASAP7_75t_L 2 3
+# Route 4 and later: each configuration SRAM's clock pin on a buffer of its
+# own, off the register leaf that the tree hangs it on
+TOP_ECO_MACRO_CLOCK_BUFFERS ?=
+# Clock buffers to the middle of their loads, resized (route 4's names)
+TOP_ECO_CLOCK_MOVE          ?=
 slice-eco: kit
 	$(call eco,aft_slice,$(SLICE_CPUS),$(SLICE_ECO_WORK),$(SLICE_ECO_SOURCE),$(AFT_ROOT)/constraints/aft_slice_func.sdc,$(SLICE_ECO_CLOCK_SPLIT),,$(SLICE_ECO_SLEW_SPLIT),,$(SLICE_ECO_PORT_BUFFERS),$(SLICE_ECO_PORT_SKEW),$(SLICE_ECO_UNBUFFER),$(SLICE_ECO_CLOCK_LIFT),)
 
 top-eco: kit
-	$(call eco,aft_top,$(TOP_CPUS),$(TOP_ECO_WORK),$(TOP_ECO_SOURCE),$(AFT_ROOT)/constraints/aft_top_func.sdc,$(TOP_ECO_CLOCK_SPLIT),$(TOP_ECO_REGRID),$(TOP_ECO_SLEW_SPLIT),$(TOP_ECO_SETUP_ARGS),$(TOP_ECO_PORT_BUFFERS),$(TOP_ECO_PORT_SKEW),$(TOP_ECO_UNBUFFER),$(TOP_ECO_CLOCK_LIFT),$(TOP_ECO_PIN_BUFFERS))
+	$(call eco,aft_top,$(TOP_CPUS),$(TOP_ECO_WORK),$(TOP_ECO_SOURCE),$(AFT_ROOT)/constraints/aft_top_func.sdc,$(TOP_ECO_CLOCK_SPLIT),$(TOP_ECO_REGRID),$(TOP_ECO_SLEW_SPLIT),$(TOP_ECO_SETUP_ARGS),$(TOP_ECO_PORT_BUFFERS),$(TOP_ECO_PORT_SKEW),$(TOP_ECO_UNBUFFER),$(TOP_ECO_CLOCK_LIFT),$(TOP_ECO_PIN_BUFFERS),$(TOP_ECO_MACRO_CLOCK_BUFFERS),$(TOP_ECO_CLOCK_MOVE))
 
 # Threshold-voltage ECO on a routed level (flow/scripts/vt_swap.tcl): RVT and
 # LVT cells of one footprint swap with no wire touched, timed on sign-off's

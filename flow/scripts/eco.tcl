@@ -192,6 +192,68 @@ if { [env_var_exists_and_non_empty ECO_PORT_SKEW] } {
   }
 }
 
+# ECO_MACRO_CLOCK_BUFFERS: "MASTER PIN CELL ...": each instance of MASTER
+# gets a CELL beside PIN, driving that pin alone. The tree hangs the SRAMs'
+# clock pins on a register leaf after it is built (post_cts.tcl); at top
+# route 4 the two configuration SRAMs (25 fF each) shared one leaf with 12
+# port registers of request lane 0, whose clock came 90 ps after the port
+# registers' mean at SS.
+if { [env_var_exists_and_non_empty ECO_MACRO_CLOCK_BUFFERS] } {
+  foreach {master pin_name cell} $::env(ECO_MACRO_CLOCK_BUFFERS) {
+    set count 0
+    foreach sta_cell [get_cells -hierarchical -filter "ref_name == $master"] {
+      set pin [get_pins -of_objects $sta_cell -filter "lib_pin_name == $pin_name"]
+      if { [llength $pin] != 1 } {
+        utl::error FLW 1016 "[get_property $sta_cell full_name] has no single pin $pin_name."
+      }
+      lassign [[sta::sta_to_db_pin $pin] getAvgXY] found px py
+      insert_buffer -buffer_cell $cell -load_pins $pin \
+        -location [list [expr { $px / 1000.0 }] [expr { $py / 1000.0 }]] \
+        -buffer_name macroclk -net_name macroclk_net
+      incr count
+    }
+    if { $count == 0 } {
+      utl::error FLW 1017 "ECO_MACRO_CLOCK_BUFFERS names $master, which the block doesn't use."
+    }
+    utl::info FLW 1018 "$count $master clock pins $pin_name driven by a $cell each."
+  }
+}
+
+# ECO_CLOCK_MOVE: "INST CELL ...": clock buffers moved to the middle of their
+# loads' span and resized to CELL (legalised from there). At top route 4 the
+# tree left clkbuf_5_10_0_core_clk_regs 100 um east of all ten of its leaves,
+# which lie around the SRAMs at the strip's west end.
+if { [env_var_exists_and_non_empty ECO_CLOCK_MOVE] } {
+  foreach {name cell} $::env(ECO_CLOCK_MOVE) {
+    set inst [$block findInst $name]
+    if { $inst == "NULL" } {
+      utl::error FLW 1019 "ECO_CLOCK_MOVE names $name, which the block doesn't have."
+    }
+    set xs {}
+    set ys {}
+    foreach t [[[$inst findITerm Y] getNet] getITerms] {
+      if { [$t isInputSignal] } {
+        lassign [$t getAvgXY] found x y
+        lappend xs $x
+        lappend ys $y
+      }
+    }
+    set xs [lsort -integer $xs]
+    set ys [lsort -integer $ys]
+    set cx [expr { ([lindex $xs 0] + [lindex $xs end]) / 2 }]
+    set cy [expr { ([lindex $ys 0] + [lindex $ys end]) / 2 }]
+    set new_master [[ord::get_db] findMaster $cell]
+    if { $new_master == "NULL" } {
+      utl::error FLW 1020 "ECO_CLOCK_MOVE names cell $cell, which the libraries don't have."
+    }
+    lassign [$inst getLocation] ox oy
+    $inst swapMaster $new_master
+    $inst setLocation $cx $cy
+    utl::info FLW 1021 [format "%s moved from (%.1f, %.1f) to (%.1f, %.1f) um as %s." $name \
+      [expr { $ox / 1000.0 }] [expr { $oy / 1000.0 }] [expr { $cx / 1000.0 }] [expr { $cy / 1000.0 }] $cell]
+  }
+}
+
 # ECO_CLOCK_LIFT: clock buffers to feed from their driver's input
 if { [env_var_exists_and_non_empty ECO_CLOCK_LIFT] } {
   clock_lift $::env(ECO_CLOCK_LIFT)
