@@ -409,6 +409,11 @@ set nets [touched_nets $block $before]
 if { [env_var_exists_and_non_empty ECO_REROUTE_NETS] } {
   foreach name $::env(ECO_REROUTE_NETS) {
     set net [$block findNet $name]
+    # Make and the environment lose the escapes of a bus bit's brackets
+    if { $net == "NULL" } {
+      set name [string map {[ \\[ ] \\]} $name]
+      set net [$block findNet $name]
+    }
     if { $net == "NULL" } {
       utl::error FLW 986 "ECO_REROUTE_NETS names $name, which the block doesn't have."
     }
