@@ -1,0 +1,73 @@
+aft_top route 4: the cheaper queue-count update through the flow
+===============================================================
+
+Route 4 took the top from synthesis to GDS with the queue counts' two-step update (commit 445dbf7, merged as 183f737), on route 3's settings and outline, ten threads on pinned cores (``make top-finish``, ``TOP_THREADS=10``, ``build/aft_top_r4``), against slice ECO 8's views. The flow files were those of commit 183f737.
+
+Synthesis and size
+------------------
+
+Sign-off's size check alone on route 4's synthesized netlist (``--only size``, ``build/signoff/top_r4_size``)::
+
+  cells pass 39730 cells (at most 45000), buffers and ties aside; 30000 planned
+  pending/* fail nothing fails under the pending row aft_top:size: remove the row
+
+against 47,041 in route 3's netlist. The floorplan reads 75.2% utilization with the slices as macros (route 3: 75.6%).
+
+Placement to detailed route
+---------------------------
+
+Stage times on ten threads: global placement 17 minutes, the clock tree and its repair 9 minutes, global route with repair 20 minutes, detailed route 1 h 25 min (route 3: 2 h 50 min on four threads). After the tree, repair ended at +0.7 ps setup and hold at its 15 ps margin (3,619 hold buffers); at global route, with no overflow (M7 at 0.02%), setup ended at -30.5 ps on the flow-only scan path into ``u_mesh_fifo/flit_data_q[32]``'s scan input (the flow leaves ``scan_en`` free; sign-off times it only in the shift mode at 10 ns) and hold 14 ps inside its margin::
+
+  final |       4 |      84 |       13 |      0 |     5 |    +0.0% |  -30.457 |   -20747.0 |      -52.9 |      4 | u_mesh_fifo/flit_data_q\[32\]$_DFF_P_/SI
+
+Detailed routing ended with no markers (2,774 after the first pass, then 55, 3, 3, 0). Route 3 at the same stages read -14.2 and -91.9 ps of setup.
+
+Sign-off's timing checks on the routed database
+-----------------------------------------------
+
+``--only parasitics,slack,clocks,electrical`` on ``6_1_fill`` (five jobs, ``build/signoff/top_r4_rc``, 11 minutes)::
+
+  fail setup/func/SS: -0.035924 ns (at least 0), scan_in[12] to u_slice3/scan_in[0]; 10 of 12625 endpoints miss
+  fail hold/func/FF: -0.02586 ns (at least 0), u_slice0/room_out[23] to u_crossbar/room_in[92]$_SDFF_PN0_/D; 132 of 12625 endpoints miss
+  fail slew/func/SS: 287 pins over; worst place23318/Y 0.4447 ns (at most 0.32)
+  fail port_skew/func/SS/core_clk: 0.090467 ns (at most 0.0625), g_lane[0].u_lane/skid_data_q[4]$_DFFE_PP_/CLK at 0.8623, mean 0.7719; 38 of 337 port registers over
+  fail port_skew/func/SS/mesh_clk: 0.09524 ns (at most 0.05), scan_out[19]$_DFF_P_/CLK at 0.4132, mean 0.3179; 1 of 46 port registers over
+  fail slew/func/TT: 71.077 ps (at most 60), g_lane[0].u_lane/skid_data_q[4]$_DFFE_PP_/CLK; 9 of 5494 pins over
+
+Route 3 read -40.2 ps setup and -60.8 ps hold here. Setup, hold and data slew are what the ECO steps already repair (route 3's ECOs). The clock misses are new and have two causes, read from the clock paths at SS with sign-off's parasitics:
+
+- All 66 late core_clk registers are request lane 0's port registers at the strip's west end. Their ten leaves hang on ``clkbuf_5_10_0_core_clk_regs``, which the tree left at (128.1, 228.2) um, 100 um east of every one of them (x = 15 to 37 um, around the two configuration SRAMs): leaf 10 took 93 ps for 6.8 fF of load. Leaf 16 also drives the two SRAMs' clock pins, which the flow hangs on the nearest register leaf after the tree (25 fF each in their Liberty): 57.7 fF, 105 ps, and 79 ps of slew at its 12 registers.
+- ``scan_out[19]``, the mesh chain's last register at the die's south edge, is clocked from ``clkbuf_3_0_0_mesh_clk`` through two repeaters and 310 um of wire, 68 ps after the mesh port registers' reference at SS.
+
+A probe with placement estimates (``estimate_parasitics -placement`` on the routed database) measured the fixes one after another at the registers' clock pins: a buffer of its own for each SRAM clock pin, -24 ps at leaf 16; ``clkbuf_5_10_0`` moved to the middle of its leaves, -24 and -29 ps; resized to BUFx16f there, -16 ps more (-64 and -45 ps in all); ``wire24426`` fed one level higher, -40 ps at ``scan_out[19]``, and two levels higher, -74 ps; feeding ``wire24425`` one level higher instead made it 2 ps later.
+
+ECO 1
+-----
+
+Two new ECO steps carry those fixes (commit 0fc2998): ``ECO_MACRO_CLOCK_BUFFERS`` puts a buffer of its own beside the clock pin of every instance of a macro, and ``ECO_CLOCK_MOVE`` moves a clock buffer to the middle of its loads' span and resizes it. ECO 1 ran on route 4 with route 4's sign-off parasitics and these settings, ten threads on cores 5 to 14 (``build/aft_top_r4_eco1``)::
+
+  TOP_ECO_REGRID=                      (route 4's grid comes from the current PDN_TCL)
+  TOP_ECO_CLOCK_LIFT="wire24426 wire24426"
+  TOP_ECO_MACRO_CLOCK_BUFFERS="fakeram7_256x32 clk BUFx12f_ASAP7_75t_L"
+  TOP_ECO_CLOCK_MOVE="clkbuf_5_10_0_core_clk_regs BUFx16f_ASAP7_75t_L"
+
+with the defaults for the rest: the slew split of the top's broadcasts, the hold-buffer removal (5 20 20) and the outer slices' clock-pin chains (two repeaters and three buffers beside each pin, as in top ECO 7; route 4's tree again reached those pins over 164 and 161 um of wire). Its own lines::
+
+  [INFO FLW-0977] Nets with a pin over 300.0: 385; split 384, with 995 new buffers.
+  [INFO FLW-1018] 2 fakeram7_256x32 clock pins clk driven by a BUFx12f_ASAP7_75t_L each.
+  [INFO FLW-1021] clkbuf_5_10_0_core_clk_regs moved from (128.1, 228.2) to (26.2, 233.0) um as BUFx16f_ASAP7_75t_L.
+  [INFO FLW-1012] wire24426 moved from clknet_3_0_0_mesh_clk to clknet_2_0_0_mesh_clk, about 41.0 ps earlier.
+  [INFO FLW-1012] wire24426 moved from clknet_2_0_0_mesh_clk to clknet_1_0_0_mesh_clk, about 31.3 ps earlier.
+  [INFO FLW-0994] Hold buffers removed: 9.
+  [INFO RSZ-0038] Inserted 803 buffers in 358 nets.
+  [INFO RSZ-0032] Inserted 30 hold buffers.
+  [INFO FLW-0971] repair, slow: setup -65.3 ps, hold 8.2 ps
+  [INFO FLW-0971] repair, fast: setup 88.8 ps, hold 15.0 ps
+
+The setup that repair could not mend is on the scan inputs of u_slice3 and u_slice0 (-65.3 ps at u_slice3/scan_in[0], -29.9 ps at u_slice0/scan_in[0]), paths of three buffers from the top's ports to the slices' pins, whose input budget counts from the top registers' mean latency (818 ps at SS) and whose capture the slices' views give from their clock pins. The ECO's own reading of these paths before any edit was -53.5 ps, where sign-off read -35.9 ps; the pin chains then cost about 12 ps.
+
+Detailed routing stopped in its third pass::
+
+  [ERROR DRT-1231] Pin g_lane\[1\].u_lane/wait_count_q\[1\]$_SDFF_PN0_/SI does not have access point
+
+on a flop that the ECO had not touched. ``ECO_REROUTE_NETS`` now finds a bus bit's net whose bracket escapes make and the environment drop (commit 56ead13), and ECO 1 ran again with the three nets of that flop's D, SI and QN pins rerouted as well.
