@@ -138,6 +138,7 @@ proc touched_nets { block before } {
 # New and resized cells are legalised; every other cell stays where it is
 proc place_changed { block before } {
   set locked {}
+  set moved {}
   foreach inst [$block getInsts] {
     set name [$inst getName]
     if { [dict exists $before $name] && [lindex [dict get $before $name] 0] == [[$inst getMaster] getName] } {
@@ -145,7 +146,25 @@ proc place_changed { block before } {
         $inst setPlacementStatus LOCKED
         lappend locked $inst
       }
+    } elseif { ![[$inst getMaster] isBlock] && ![[$inst getMaster] isFiller] } {
+      lappend moved $name
     }
+  }
+  # ECO_PAD_SITES: sites kept free beside each new or resized cell. Top route
+  # 4's ECO 1, with 2,469 new or resized cells legalised against locked ones,
+  # stopped twice in detailed route on scan pins of untouched flops with no
+  # access point (DRT-1231)
+  if { [env_var_exists_and_non_empty ECO_PAD_SITES] && $moved != {} } {
+    set cells {}
+    foreach name $moved {
+      lappend cells {*}[get_cells -quiet $name]
+    }
+    if { [llength $cells] != [llength $moved] } {
+      utl::error FLW 1022 "ECO_PAD_SITES: [llength $cells] of [llength $moved] new or resized cells found by name."
+    }
+    set_placement_padding -instances $cells \
+      -left $::env(ECO_PAD_SITES) -right $::env(ECO_PAD_SITES)
+    utl::info FLW 1023 "[llength $cells] new or resized cells padded by $::env(ECO_PAD_SITES) sites a side."
   }
   detailed_placement
   foreach inst $locked {
