@@ -71,3 +71,9 @@ Detailed routing stopped in its third pass::
   [ERROR DRT-1231] Pin g_lane\[1\].u_lane/wait_count_q\[1\]$_SDFF_PN0_/SI does not have access point
 
 on a flop that the ECO had not touched. ``ECO_REROUTE_NETS`` now finds a bus bit's net whose bracket escapes make and the environment drop (commit 56ead13), and ECO 1 ran again with the three nets of that flop's D, SI and QN pins rerouted as well.
+
+The second run (commit 56ead13, the same edits and repair: 2,469 new or resized cells, 3,511 nets touched) stopped in the same pass on another untouched flop::
+
+  [ERROR DRT-1231] Pin u_crossbar/dec1_slot\[41\]$_SDFF_PN0_/SE does not have access point
+
+Two flops with no repair of their own losing pin access in turn points at the legalisation of the 2,469 new and resized cells against locked neighbours, which leaves new cells abutting flops whose routed access no longer fits. ``ECO_PAD_SITES`` (commit 3675f6c) keeps free sites beside each new or resized cell as it is legalised; ECO 1 runs a third time with one site a side and the nets of both flops' failing pins rerouted.
