@@ -77,3 +77,5 @@ The second run (commit 56ead13, the same edits and repair: 2,469 new or resized 
   [ERROR DRT-1231] Pin u_crossbar/dec1_slot\[41\]$_SDFF_PN0_/SE does not have access point
 
 Two flops with no repair of their own losing pin access in turn points at the legalisation of the 2,469 new and resized cells against locked neighbours, which leaves new cells abutting flops whose routed access no longer fits. ``ECO_PAD_SITES`` (commit 3675f6c) keeps free sites beside each new or resized cell as it is legalised; ECO 1 runs a third time with one site a side and the nets of both flops' failing pins rerouted.
+
+The third run (commit 3675f6c, ``ECO_PAD_SITES=1``: ``[INFO FLW-1023] 2468 new or resized cells padded by 1 sites a side.``) legalised without error and repaired to the same figures, and its detailed route went through the pass where the first two had stopped (14,480 markers after the first pass, then 977, 739, and 271 at 70% of the fourth), with no DRT-1231.
