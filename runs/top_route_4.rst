@@ -79,3 +79,11 @@ The second run (commit 56ead13, the same edits and repair: 2,469 new or resized 
 Two flops with no repair of their own losing pin access in turn points at the legalisation of the 2,469 new and resized cells against locked neighbours, which leaves new cells abutting flops whose routed access no longer fits. ``ECO_PAD_SITES`` (commit 3675f6c) keeps free sites beside each new or resized cell as it is legalised; ECO 1 runs a third time with one site a side and the nets of both flops' failing pins rerouted.
 
 The third run (commit 3675f6c, ``ECO_PAD_SITES=1``: ``[INFO FLW-1023] 2468 new or resized cells padded by 1 sites a side.``) legalised without error and repaired to the same figures, and its detailed route went through the pass where the first two had stopped (14,480 markers after the first pass, then 977, 739, and 271 at 70% of the fourth), with no DRT-1231.
+
+It routed with no markers (14,480, 977, 739, 3, 0) and wrote its final report and GDS (about 1 h 40 min in all). Its own figures on the routed database: ``after, slow: setup -33.9 ps, hold 18.1 ps``, ``after, fast: setup 91.0 ps, hold 14.0 ps``. Sign-off's timing checks alone on it (``--only parasitics,slack,clocks,electrical``, ten jobs, ``build/signoff/top_r4_eco1_rc``)::
+
+  fail slew/func/SS: 21 pins over; worst slewsplit_1228339/A 0.419 ns (at most 0.32), slewsplit_11928446/A 0.4068 ns (at most 0.32)
+  fail setup/func/SS: -0.016472 ns (at least 0), scan_in[12] to u_slice3/scan_in[0]; 2 of 12625 endpoints miss, by 0.01908 ns in all
+  fail port_skew/func/SS/core_clk: 0.076377 ns (at most 0.0625), g_lane[0].u_lane/e0_word_q[0]$_DFFE_PP_/CLK at 0.8485, mean 0.7722; 7 of 337 port registers over
+
+Every hold item passes, and so do the mesh clock's port skew and the clock slew. Against route 4: setup -35.9 to -16.5 ps (10 to 2 endpoints), hold -28.2 to passing, slew 287 to 21 pins, port skew on core_clk 90.5 to 76.4 ps (38 to 7 registers, all in lane 0) and on mesh_clk 95.2 ps to passing. Not yet run: the threshold-voltage stage on it (which took route 3's ECO 7 from -22.1 ps to +11.5 ps and cleared its slew), the remaining lane 0 skew, and a whole run.

@@ -4,7 +4,7 @@ The atomic flow tracker sits beside the scheduler of a server processor's hardwa
 
 ![aft_top routed, with the four slices along the south and the M8 and M9 grid](runs/aft_top_route.png)
 
-The design is **not signed off**: the slice is; the top passes every sign-off check but its size ceiling. The RTL is frozen at commit 7ff08cc (two later changes, for a failing gate-level test and for the size ceiling that sign-off's size check failed, are named in their commits), with outlines of 117.342 x 190.62 um a slice and 508.302 x 254.07 um for the top, set from areas measured in the flow. Both levels are routed to GDS with no router markers. **aft_slice is signed off**: its database is slice ECO 8, made from route 3 by timing ECOs on sign-off's own parasitics (`make slice-eco`) and a threshold-voltage stage (`make slice-vt`) that swaps RVT and LVT cells of one footprint without touching a wire; its whole sign-off run (commit fa15107, recorded in `runs/signoff.csv`) reads SIGNOFF PASS with 27 checks passed, setup +8.1 ps at SS and hold +8.0 ps at FF, and so does a second whole run on commit 183f737, whose bench holds the top's new queue-count update (the same figures; coverage and mutants as before). The top's database is top ECO 7's threshold-voltage stage (`build/aft_top_r3_eco7_vt`): top route 3, then ECO 3, the threshold-voltage stage (vt 1), ECO 5 and ECO 7, each on sign-off's parasitics of the database before it, and the threshold-voltage stage again (`make top-eco`, `make top-vt`). ECO 7 feeds the clock repeaters above the die's south-edge port registers from one level higher, takes hold buffers off scan-input paths short of setup, and drives the clock pins of the two outer slices, which the top's tree reaches over 160 um of wire, through two repeaters and three buffers beside the pin, so that the slices keep the latency that the top was closed with; its GDS is merged with slice ECO 8's. Its whole sign-off run against slice ECO 8's views (commit e6b2658, recorded) reads SIGNOFF OPEN with 28 checks passed, DRC (on the deck's 266 of the die's 1,326 windows), LVS, IR, levels, setup (+11.5 ps at SS), hold (+10.6 ps at FF), slew and port skew (57.9 ps on core_clk, 22.7 ps on mesh_clk, at SS) among them, and one open: the size ceiling, 47,041 cells against 45,000. Flat timing of the two levels on it fails by one setup path at SS, -17.4 ps from scan_in[14] into u_slice3's scan_out[2] register through the slice's own hold buffers, which the top's run reads through the slice's view with slack to spare; hold passes (+6.8 ps at FF). The top's databases above come from the RTL before commit 445dbf7, which makes the queue counts' update cheaper (next state proven equal to the old update's, bench passes; merged as 183f737). Top route 4 (`build/aft_top_r4`) took it from synthesis to GDS on route 3's settings: sign-off's size check passes on it with 39,730 cells, and its timing checks alone read setup -35.9 ps and hold -28.2 ps at SS, 287 pins over the slew limit and port skew of 90.5 ps on core_clk and 95.2 ps on mesh_clk, the last from a clock buffer that the tree left 100 um from its leaves and from the SRAMs' clock pins on a register leaf (run record "aft_top route 4"). Its first ECO, with two new steps for those clocks, stopped twice in detailed routing on pins of untouched flops with no access point, and runs a third time with a free site kept beside each new or resized cell; route 4 has no whole sign-off run yet, so the size row stays pending. The picture shows the routed top (top route 3); `runs/aft_top_eco7_vt.png` and `runs/aft_slice_eco8.png` show the final databases. The open items stand in `signoff/pending`.
+The design is **not signed off**: the slice is; the top passes every sign-off check but its size ceiling. The RTL is frozen at commit 7ff08cc (two later changes, for a failing gate-level test and for the size ceiling that sign-off's size check failed, are named in their commits), with outlines of 117.342 x 190.62 um a slice and 508.302 x 254.07 um for the top, set from areas measured in the flow. Both levels are routed to GDS with no router markers. **aft_slice is signed off**: its database is slice ECO 8, made from route 3 by timing ECOs on sign-off's own parasitics (`make slice-eco`) and a threshold-voltage stage (`make slice-vt`) that swaps RVT and LVT cells of one footprint without touching a wire; its whole sign-off run (commit fa15107, recorded in `runs/signoff.csv`) reads SIGNOFF PASS with 27 checks passed, setup +8.1 ps at SS and hold +8.0 ps at FF, and so does a second whole run on commit 183f737, whose bench holds the top's new queue-count update (the same figures; coverage and mutants as before). The top's database is top ECO 7's threshold-voltage stage (`build/aft_top_r3_eco7_vt`): top route 3, then ECO 3, the threshold-voltage stage (vt 1), ECO 5 and ECO 7, each on sign-off's parasitics of the database before it, and the threshold-voltage stage again (`make top-eco`, `make top-vt`). ECO 7 feeds the clock repeaters above the die's south-edge port registers from one level higher, takes hold buffers off scan-input paths short of setup, and drives the clock pins of the two outer slices, which the top's tree reaches over 160 um of wire, through two repeaters and three buffers beside the pin, so that the slices keep the latency that the top was closed with; its GDS is merged with slice ECO 8's. Its whole sign-off run against slice ECO 8's views (commit e6b2658, recorded) reads SIGNOFF OPEN with 28 checks passed, DRC (on the deck's 266 of the die's 1,326 windows), LVS, IR, levels, setup (+11.5 ps at SS), hold (+10.6 ps at FF), slew and port skew (57.9 ps on core_clk, 22.7 ps on mesh_clk, at SS) among them, and one open: the size ceiling, 47,041 cells against 45,000. Flat timing of the two levels on it fails by one setup path at SS, -17.4 ps from scan_in[14] into u_slice3's scan_out[2] register through the slice's own hold buffers, which the top's run reads through the slice's view with slack to spare; hold passes (+6.8 ps at FF). The top's databases above come from the RTL before commit 445dbf7, which makes the queue counts' update cheaper (next state proven equal to the old update's, bench passes; merged as 183f737). Top route 4 (`build/aft_top_r4`) took it from synthesis to GDS on route 3's settings: sign-off's size check passes on it with 39,730 cells, and its timing checks alone read setup -35.9 ps and hold -28.2 ps at SS, 287 pins over the slew limit and port skew of 90.5 ps on core_clk and 95.2 ps on mesh_clk, the last from a clock buffer that the tree left 100 um from its leaves and from the SRAMs' clock pins on a register leaf (run record "aft_top route 4"). Its first ECO, with two new steps for those clocks, stopped twice in detailed routing on pins of untouched flops with no access point, and routed clean the third time with a free site kept beside each new or resized cell (`build/aft_top_r4_eco1`): sign-off's timing checks alone read setup -16.5 ps (two scan-input paths into u_slice3), hold passing, 21 pins over the slew limit and port skew of 76.4 ps on core_clk (seven of lane 0's registers), the mesh clock's passing; route 4 has no whole sign-off run yet, so the size row stays pending. The picture shows the routed top (top route 3); `runs/aft_top_eco7_vt.png` and `runs/aft_slice_eco8.png` show the final databases. The open items stand in `signoff/pending`.
 
 ## Targets and results
 
