@@ -87,3 +87,12 @@ It routed with no markers (14,480, 977, 739, 3, 0) and wrote its final report an
   fail port_skew/func/SS/core_clk: 0.076377 ns (at most 0.0625), g_lane[0].u_lane/e0_word_q[0]$_DFFE_PP_/CLK at 0.8485, mean 0.7722; 7 of 337 port registers over
 
 Every hold item passes, and so do the mesh clock's port skew and the clock slew. Against route 4: setup -35.9 to -16.5 ps (10 to 2 endpoints), hold -28.2 to passing, slew 287 to 21 pins, port skew on core_clk 90.5 to 76.4 ps (38 to 7 registers, all in lane 0) and on mesh_clk 95.2 ps to passing. Not yet run: the threshold-voltage stage on it (which took route 3's ECO 7 from -22.1 ps to +11.5 ps and cleared its slew), the remaining lane 0 skew, and a whole run.
+
+The threshold-voltage stage on it, with those parasitics and without its final report (``VT_HOLD_MARGIN=10``, ``TOP_VT_SLEW_LIMIT=300``, ``build/aft_top_r4_eco1_vt``), read the database differently from sign-off::
+
+  [INFO FLW-0997] Slew: 43 pins over 300 ps, 23 of 26 drivers to LVT.
+  [INFO FLW-0991] setup, slow: setup -37.2 ps hold -24.1 ps
+  [INFO FLW-0994] 62 cells swapped to LVT for setup, 43 to RVT for hold.
+  [INFO FLW-0991] hold, fast: setup 143.1 ps hold -23.9 ps
+
+Where sign-off passes hold and misses setup by 16.5 ps, the stage reads -24 ps of hold and -37 ps of setup on the same parasitics, as ECO 1 read -53.5 ps before its edits where sign-off read -35.9 ps. The flow's scripts and sign-off do not agree on these port paths at route 4, so the stage's result was not taken and has had no sign-off check; the cause (the port budgets' reference latency is the first suspect) is open.
