@@ -8,18 +8,6 @@ source_env_var_if_exists PLATFORM_TCL
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
 read_db $::env(ECO_SOURCE)/6_1_fill.odb
 source $::env(LAYER_PARASITICS_FILE)
-# ECO_SDC_FILES gives the sign-off mode to repair in; the flow's own mode
-# also times the scan inputs at the functional period, which sign-off
-# leaves to the shift mode at 10 ns.
-set ::clock_tree_built 1
-set eco_sdc_files $::env(AFT_SDC_FILES)
-if { [env_var_exists_and_non_empty ECO_SDC_FILES] } {
-  set eco_sdc_files $::env(ECO_SDC_FILES)
-}
-foreach sdc $eco_sdc_files {
-  source $sdc
-}
-
 # Parasitics before the repair: the sign-off command's own when ECO_SPEF_DIR
 # holds them (SS.spef, FF.spef), else OpenRCX's; after it always OpenRCX's,
 # read for each corner
@@ -52,6 +40,21 @@ proc report_slack { tag } {
 }
 
 read_parasitics before
+# The constraints after the parasitics, as sign-off reads them: the port
+# budgets take as reference the register nearest the mean clock arrival
+# when the SDC is read, and with no wire read yet that register lies apart
+# from the routed mean (route 4's ECO 1 read -53.5 ps where sign-off read
+# -35.9 ps). ECO_SDC_FILES gives the sign-off mode to repair in; the
+# flow's own mode also times the scan inputs at the functional period,
+# which sign-off leaves to the shift mode at 10 ns.
+set ::clock_tree_built 1
+set eco_sdc_files $::env(AFT_SDC_FILES)
+if { [env_var_exists_and_non_empty ECO_SDC_FILES] } {
+  set eco_sdc_files $::env(ECO_SDC_FILES)
+}
+foreach sdc $eco_sdc_files {
+  source $sdc
+}
 report_slack "before"
 report_checks -path_delay max -group_path_count 5 -digits 1 -format end
 report_checks -path_delay min -group_path_count 5 -digits 1 -format end

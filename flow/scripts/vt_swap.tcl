@@ -21,16 +21,22 @@ source $::env(SCRIPTS_DIR)/util.tcl
 source_env_var_if_exists PLATFORM_TCL
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
 read_db $::env(VT_SOURCE)/6_1_fill.odb
-set ::clock_tree_built 1
-foreach sdc $::env(VT_SDC_FILES) {
-  source $sdc
-}
+# Parasitics before the constraints, as sign-off reads them: the port
+# budgets take as reference the register nearest the mean clock arrival
+# when the SDC is read, and with no wire read yet that register lies apart
+# from the routed mean. Read the other way round, route 4's ECO 1 timed at
+# -37.2 ps setup and -24.1 ps hold where sign-off timed -16.5 ps and
+# passing hold.
 foreach corner $::env(CORNERS) {
   set spef $::env(VT_SPEF_DIR)/[dict get {slow SS typical TT fast FF} $corner].spef
   if { ![file exists $spef] } {
     utl::error FLW 990 "No parasitics for corner $corner: $spef is missing."
   }
   read_spef -corner $corner $spef
+}
+set ::clock_tree_built 1
+foreach sdc $::env(VT_SDC_FILES) {
+  source $sdc
 }
 
 set setup_margin $::env(VT_SETUP_MARGIN)
