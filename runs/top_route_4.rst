@@ -96,3 +96,13 @@ The threshold-voltage stage on it, with those parasitics and without its final r
   [INFO FLW-0991] hold, fast: setup 143.1 ps hold -23.9 ps
 
 Where sign-off passes hold and misses setup by 16.5 ps, the stage reads -24 ps of hold and -37 ps of setup on the same parasitics, as ECO 1 read -53.5 ps before its edits where sign-off read -35.9 ps. The flow's scripts and sign-off do not agree on these port paths at route 4, so the stage's result was not taken and has had no sign-off check; the cause (the port budgets' reference latency is the first suspect) is open.
+
+Cause of the disagreement
+-------------------------
+
+The port budgets count from the register nearest the mean clock arrival, which ``at_mean_arrival`` picks when the SDC is read, and the reference pin then stays. Sign-off reads the parasitics before the SDC, one corner a session; ``eco.tcl`` and ``vt_swap.tcl`` read the SDC first, so with no wire yet loaded they picked a register (``u_crossbar/dec0_slot[1]`` on core_clk, ``u_mesh_fifo/freed_q[2]`` on mesh_clk) that lies apart from the mean once the wires are read. A probe on ECO 1's database with sign-off's parasitics, both corners in one session, read each order (``/tmp`` probe, not committed)::
+
+  SDC first:  slow setup -37.2 ps (u_slice3/scan_in[0]), slow hold -24.1 ps, fast hold -26.4 ps (u_mesh_fifo/flit_data_q[1])
+  SPEF first: slow setup -16.9 ps (u_slice3/scan_in[0]), slow hold  +5.1 ps, fast hold  +1.6 ps
+
+With the parasitics first the reading is within 0.4 ps of sign-off's -16.5 ps and passes hold as sign-off does. Commit 5828417 reads the parasitics first in both scripts, and in ``post_cts.tcl`` estimates the wires before the constraints are sourced after the tree (the base flow picked its reference with no wire too and carried it to the routed SDC); the base flow has not run again since.
