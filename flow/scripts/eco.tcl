@@ -281,6 +281,76 @@ if { [env_var_exists_and_non_empty ECO_CLOCK_LIFT] } {
   clock_lift $::env(ECO_CLOCK_LIFT)
 }
 
+# ECO_CLOCK_REHANG: "BUFFER DRIVER ...": each clock BUFFER fed from DRIVER's
+# output net instead of its own driver's. At top route 4's ECO 1,
+# clkbuf_leaf_9_core_clk_regs (eleven of lane 0's port registers, at the
+# strip's west end) hung on clkbuf_5_11_0_core_clk_regs 112 um east, with
+# 123 ps of slew at its input and its registers 76 ps after the mean at SS,
+# while clkbuf_5_10_0_core_clk_regs, one level up from the same branch, sat
+# 22 um away.
+if { [env_var_exists_and_non_empty ECO_CLOCK_REHANG] } {
+  foreach {name driver_name} $::env(ECO_CLOCK_REHANG) {
+    set inst [$block findInst $name]
+    set driver [$block findInst $driver_name]
+    if { $inst == "NULL" || ![string match BUF* [[$inst getMaster] getName]] } {
+      utl::error FLW 1024 "ECO_CLOCK_REHANG names $name, which is not a buffer of the block."
+    }
+    if { $driver == "NULL" || ![string match BUF* [[$driver getMaster] getName]] } {
+      utl::error FLW 1025 "ECO_CLOCK_REHANG names $driver_name, which is not a buffer of the block."
+    }
+    set x_in NULL
+    foreach t [$inst getITerms] {
+      if { [$t isInputSignal] } {
+        set x_in $t
+      }
+    }
+    set d_out NULL
+    foreach t [$driver getITerms] {
+      if { [$t isOutputSignal] } {
+        set d_out $t
+      }
+    }
+    set old_net [$x_in getNet]
+    set new_net [$d_out getNet]
+    if { $new_net == "NULL" } {
+      utl::error FLW 1026 "$driver_name drives no net."
+    }
+    lappend eco_extra_nets [$old_net getName] [$new_net getName]
+    $x_in disconnect
+    $x_in connect $new_net
+    utl::info FLW 1027 "$name moved from [$old_net getName] to [$new_net getName]."
+  }
+}
+
+# ECO_REMOVE_BUFFERS: buffers removed by name, their nets joined. At top
+# route 4 the base flow's hold repair, timed against a reference register
+# picked before any wire was read, left buffers on the scan inputs into
+# the slices that sign-off's parasitics show 90 ps or more of hold slack
+# without; unbuffer_hold leaves buffers beside ports and slice pins alone.
+if { [env_var_exists_and_non_empty ECO_REMOVE_BUFFERS] } {
+  set names {}
+  foreach name $::env(ECO_REMOVE_BUFFERS) {
+    set inst [$block findInst $name]
+    if { $inst == "NULL" || ![string match BUF* [[$inst getMaster] getName]] } {
+      utl::error FLW 1028 "ECO_REMOVE_BUFFERS names $name, which is not a buffer of the block."
+    }
+    foreach t [$inst getITerms] {
+      if { [$t getNet] != "NULL" && ![[$t getNet] isSpecial] } {
+        lappend eco_extra_nets [[$t getNet] getName]
+      }
+    }
+    lappend names $name
+  }
+  # Names, not objects (see unbuffer_hold)
+  remove_buffers {*}$names
+  foreach name $names {
+    if { [$block findInst $name] != "NULL" } {
+      utl::error FLW 1029 "ECO_REMOVE_BUFFERS: $name is still in the block after remove_buffers."
+    }
+  }
+  utl::info FLW 1030 "[llength $names] buffers removed by name."
+}
+
 # ECO_PORT_BUFFERS: input ports that reach a register's pin with no buffer
 # get one beside the port: "PORT CELL ..."
 if { [env_var_exists_and_non_empty ECO_PORT_BUFFERS] } {
