@@ -106,3 +106,13 @@ The port budgets count from the register nearest the mean clock arrival, which `
   SPEF first: slow setup -16.9 ps (u_slice3/scan_in[0]), slow hold  +5.1 ps, fast hold  +1.6 ps
 
 With the parasitics first the reading is within 0.4 ps of sign-off's -16.5 ps and passes hold as sign-off does. Commit 5828417 reads the parasitics first in both scripts, and in ``post_cts.tcl`` estimates the wires before the constraints are sourced after the tree (the base flow picked its reference with no wire too and carried it to the routed SDC); the base flow has not run again since.
+
+ECO 2
+-----
+
+Two causes read from ECO 1's database with sign-off's parasitics (probes in ``/tmp``, not committed):
+
+- Port skew. The seven late registers and four others of lane 0 hang on ``clkbuf_leaf_9_core_clk_regs`` at (16.6, 211.4) um, fed from ``clkbuf_5_11_0_core_clk_regs`` at (128.1, 227.3) um: 34 ps of wire and 123 ps of slew at the leaf's input at SS (early arrival 796.6 ps at the register). Its sibling ``clkbuf_5_10_0_core_clk_regs``, which ECO 1 moved to the middle of its own ten leaves, sits at (19.5, 233.0) um under the same ``clkbuf_4_5_0_core_clk_regs``. With sign-off's parasitics the port registers' spread at SS reads 76.4 and 75.4 ps for the two worst (both on leaf 9) and 32.1 ps for the tenth. With placement estimates, feeding leaf 9 from ``clkbuf_5_10_0`` takes its worst register from 78.3 to under 39.8 ps after the mean; resizing ``clkbuf_4_5_0`` to BUFx16f as well would give about 10 ps more and was left out, to keep the change small.
+- Setup on the scan inputs into u_slice3. Hold slack on those paths at FF is 91 to 118 ps, and yet the base flow's hold repair (which timed against a reference register picked before any wire) left five hold buffers on them. With placement estimates, removing the five moves u_slice3/scan_in[0], [2] and [3] to +38.8, +39.8 and +62.8 ps of setup with 156 ps or more of hold at SS.
+
+Settings (commit 71a1fa8, ten threads): source ECO 1, sign-off's parasitics of ECO 1 (``build/signoff/top_r4_eco1_rc``), ``ECO_CLOCK_REHANG="clkbuf_leaf_9_core_clk_regs clkbuf_5_10_0_core_clk_regs"``, ``ECO_REMOVE_BUFFERS="hold28214 hold28215 hold28074 hold28075 hold28095"``, ``ECO_PAD_SITES=1``, no grid rebuild, no lift, pin buffer, SRAM clock buffer or clock move (ECO 1 made them), slew split, unbuffer and setup arguments at their defaults.
