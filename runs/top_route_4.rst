@@ -105,7 +105,7 @@ The port budgets count from the register nearest the mean clock arrival, which `
   SDC first:  slow setup -37.2 ps (u_slice3/scan_in[0]), slow hold -24.1 ps, fast hold -26.4 ps (u_mesh_fifo/flit_data_q[1])
   SPEF first: slow setup -16.9 ps (u_slice3/scan_in[0]), slow hold  +5.1 ps, fast hold  +1.6 ps
 
-With the parasitics first the reading is within 0.4 ps of sign-off's -16.5 ps and passes hold as sign-off does. Commit 5828417 reads the parasitics first in both scripts, and in ``post_cts.tcl`` estimates the wires before the constraints are sourced after the tree (the base flow picked its reference with no wire too and carried it to the routed SDC); the base flow has not run again since.
+With the parasitics first the reading is within 0.4 ps of sign-off's -16.5 ps and passes hold as sign-off does. Commit 5828417 reads the parasitics first in both scripts. It also made ``post_cts.tcl`` estimate the wires before sourcing the constraints after the tree; the clock tree stage of route 4 run again with that change (four threads, ``build/aft_top_r4_ctsfix``) picked the same reference registers and repaired alike (71 setup endpoints, 3,619 hold buffers, worst slack +0.71 ps and +15.0 ps), since the flow's own CTS script estimates the wires before the hook runs, so the change was taken back.
 
 ECO 2
 -----

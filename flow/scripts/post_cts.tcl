@@ -65,14 +65,8 @@ foreach entry $::macro_clock_pins {
 }
 utl::info FLW 942 "[llength $::macro_clock_pins] SRAM clock pins hung on the register tree."
 
-# Timing with the built tree: the constraints again, then repair. The
-# wires are estimated before the constraints are read, since the port
-# budgets take as reference the register nearest the mean clock arrival
-# at that moment (with no wire, a register apart from the mean with wires),
-# and again after them, since a load set later is timed wrongly until the
-# parasitics are read again.
+# Timing with the built tree: the constraints again, then repair
 set ::clock_tree_built 1
-estimate_parasitics -placement
 foreach sdc $::env(AFT_SDC_FILES) {
   source $sdc
 }
