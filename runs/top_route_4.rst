@@ -116,3 +116,26 @@ Two causes read from ECO 1's database with sign-off's parasitics (probes in ``/t
 - Setup on the scan inputs into u_slice3. Hold slack on those paths at FF is 91 to 118 ps, and yet the base flow's hold repair (which timed against a reference register picked before any wire) left five hold buffers on them. With placement estimates, removing the five moves u_slice3/scan_in[0], [2] and [3] to +38.8, +39.8 and +62.8 ps of setup with 156 ps or more of hold at SS.
 
 Settings (commit 71a1fa8, ten threads): source ECO 1, sign-off's parasitics of ECO 1 (``build/signoff/top_r4_eco1_rc``), ``ECO_CLOCK_REHANG="clkbuf_leaf_9_core_clk_regs clkbuf_5_10_0_core_clk_regs"``, ``ECO_REMOVE_BUFFERS="hold28214 hold28215 hold28074 hold28075 hold28095"``, ``ECO_PAD_SITES=1``, no grid rebuild, no lift, pin buffer, SRAM clock buffer or clock move (ECO 1 made them), slew split, unbuffer and setup arguments at their defaults.
+
+ECO 2 ran in 1 h 15 min (``build/aft_top_r4_eco2``)::
+
+  [INFO FLW-0971] before, slow: setup -16.9 ps, hold 5.1 ps
+  [INFO FLW-0977] Nets with a pin over 300.0: 27; split 27, with 33 new buffers.
+  [INFO FLW-1027] clkbuf_leaf_9_core_clk_regs moved from clknet_5_11_0_core_clk_regs to clknet_5_10_0_core_clk_regs.
+  [INFO FLW-1030] 5 buffers removed by name.
+  [INFO FLW-0971] edits, slow: setup -2.6 ps, hold 5.1 ps
+  [INFO FLW-0971] repair, slow: setup 8.1 ps, hold 5.7 ps
+  [INFO FLW-0972] 60 new or resized cells, 122 nets touched, 63 wires removed.
+  [INFO FLW-0971] after, slow: setup 9.5 ps, hold 5.6 ps
+  [INFO FLW-0971] after, fast: setup 112.7 ps, hold 13.7 ps
+
+Its reading before the edits now matches sign-off's on ECO 1 (-16.9 against -16.5 ps). Detailed route: 1,548 markers after the first pass, then 222, 202 and 0; GDS written. Sign-off's timing checks alone on it (``build/signoff/top_r4_eco2_rc``)::
+
+  PASS  parasitics   3 of 3 items passed
+  PASS  slack        42 of 42 items passed
+  PASS  clocks       16 of 16 items passed
+  FAIL  electrical   11 of 13 items passed
+        fail slew/func/SS: 8 pins over; worst slewsplit_1330791/A 0.391 ns (at most 0.32), slewsplit_2630804/A 0.3855 ns (at most 0.32)
+  figures: period_ns=1.25 setup_slack_ns=0.009722 hold_slack_ns=0.003529
+
+Setup +9.7 ps at SS (u_core_reset/rst_n into a queue count), hold +3.5 ps at SS (scan_in[17] into u_crossbar) and +14.0 ps at FF; port skew at SS 52.6 ps on core_clk (scan_out[16], at most 62.5) and 47.1 ps on mesh_clk (u_mesh_fifo/flit_data_q[33], at most 50). The project's own checks on its database pass: pin order, floorplan (20 scan chains), no SLVT instance, and the scan shift simulation through every chain with slice ECO 8's database (305 s).
