@@ -64,7 +64,7 @@ for file in 1_2_yosys.v 1_synth.sdc scan_chains.txt clock_period.txt mem.json; d
 	if [ -f $(4)/$$file ]; then cp $(4)/$$file $(3)/results/asap7/$(1)/base/; fi; \
 done
 $(call orfs,$(1),$(2),$(3)) run ECO_SOURCE=$(4) ECO_SDC_FILES=$(5) ECO_SPEF_DIR=$(ECO_SPEF_DIR) \
-	ECO_CLOCK_SPLIT="$(6)" ECO_REGRID=$(7) ECO_SLEW_SPLIT="$(8)" ECO_SETUP_ARGS="$(9)" ECO_PORT_BUFFERS="$(10)" ECO_PORT_SKEW="$(11)" ECO_UNBUFFER="$(12)" ECO_CLOCK_LIFT="$(13)" ECO_PIN_BUFFERS="$(14)" ECO_MACRO_CLOCK_BUFFERS="$(15)" ECO_CLOCK_MOVE="$(16)" ECO_REROUTE_NETS="$(ECO_REROUTE_NETS)" ECO_PAD_SITES=$(ECO_PAD_SITES) ECO_CLOCK_REHANG="$(ECO_CLOCK_REHANG)" ECO_REMOVE_BUFFERS="$(ECO_REMOVE_BUFFERS)" ECO_DRY_RUN=$(ECO_DRY_RUN) RUN_SCRIPT=$(3)/eco.tcl RUN_LOG_NAME_STEM=6_0_eco
+	ECO_CLOCK_SPLIT="$(6)" ECO_REGRID=$(7) ECO_SLEW_SPLIT="$(8)" ECO_SETUP_ARGS="$(9)" ECO_PORT_BUFFERS="$(10)" ECO_PORT_SKEW="$(11)" ECO_UNBUFFER="$(12)" ECO_CLOCK_LIFT="$(13)" ECO_PIN_BUFFERS="$(14)" ECO_MACRO_CLOCK_BUFFERS="$(15)" ECO_CLOCK_MOVE="$(16)" ECO_REROUTE_NETS="$(ECO_REROUTE_NETS)" ECO_PAD_SITES=$(ECO_PAD_SITES) ECO_CLOCK_REHANG="$(ECO_CLOCK_REHANG)" ECO_REMOVE_BUFFERS="$(ECO_REMOVE_BUFFERS)" ECO_RESIZE="$(ECO_RESIZE)" ECO_DRY_RUN=$(ECO_DRY_RUN) RUN_SCRIPT=$(3)/eco.tcl RUN_LOG_NAME_STEM=6_0_eco
 $(call orfs,$(1),$(2),$(3)) do-6_report do-gds
 endef
 
@@ -82,6 +82,8 @@ ECO_PAD_SITES ?=
 # buffer's output net. ECO_REMOVE_BUFFERS: buffers removed by name.
 ECO_CLOCK_REHANG   ?=
 ECO_REMOVE_BUFFERS ?=
+# ECO_RESIZE: "INST CELL ...": cells resized by name
+ECO_RESIZE ?=
 SLICE_ECO_WORK ?= $(SLICE_WORK)_eco
 TOP_ECO_WORK   ?= $(TOP_WORK)_eco
 # A second round starts from the first round's results

@@ -276,6 +276,29 @@ if { [env_var_exists_and_non_empty ECO_CLOCK_MOVE] } {
   }
 }
 
+# ECO_RESIZE: "INST CELL ...": cells resized by name, legalised from where
+# they stand. At top route 4's threshold-voltage stage four pins stayed over
+# the slew limit on nets whose drivers were LVT already (the test_mode
+# input buffer, BUFx4, and two INVx2 of the crossbar, each driving the
+# slew split's buffers over a long wire).
+if { [env_var_exists_and_non_empty ECO_RESIZE] } {
+  foreach {name cell} $::env(ECO_RESIZE) {
+    set inst [$block findInst $name]
+    if { $inst == "NULL" } {
+      utl::error FLW 1031 "ECO_RESIZE names $name, which the block doesn't have."
+    }
+    set new_master [[ord::get_db] findMaster $cell]
+    if { $new_master == "NULL" } {
+      utl::error FLW 1032 "ECO_RESIZE names cell $cell, which the libraries don't have."
+    }
+    set old [[$inst getMaster] getName]
+    if { ![$inst swapMaster $new_master] } {
+      utl::error FLW 1033 "ECO_RESIZE: $name ($old) can't take $cell."
+    }
+    utl::info FLW 1034 "$name resized from $old to $cell."
+  }
+}
+
 # ECO_CLOCK_LIFT: clock buffers to feed from their driver's input
 if { [env_var_exists_and_non_empty ECO_CLOCK_LIFT] } {
   clock_lift $::env(ECO_CLOCK_LIFT)
