@@ -139,3 +139,26 @@ Its reading before the edits now matches sign-off's on ECO 1 (-16.9 against -16.
   figures: period_ns=1.25 setup_slack_ns=0.009722 hold_slack_ns=0.003529
 
 Setup +9.7 ps at SS (u_core_reset/rst_n into a queue count), hold +3.5 ps at SS (scan_in[17] into u_crossbar) and +14.0 ps at FF; port skew at SS 52.6 ps on core_clk (scan_out[16], at most 62.5) and 47.1 ps on mesh_clk (u_mesh_fifo/flit_data_q[33], at most 50). The project's own checks on its database pass: pin order, floorplan (20 scan chains), no SLVT instance, and the scan shift simulation through every chain with slice ECO 8's database (305 s).
+
+Threshold-voltage stage on ECO 2 (vt 4)
+---------------------------------------
+
+On sign-off's parasitics of ECO 2 (commit f11838c, ``VT_HOLD_MARGIN=10``, ``TOP_VT_SLEW_LIMIT=300``, four threads, ``build/aft_top_r4_eco2_vt``), with final report and GDS::
+
+  [INFO FLW-0991] before, slow: setup 9.5 ps hold 5.6 ps
+  [INFO FLW-0997] Slew: 19 pins over 300 ps, 15 of 15 drivers to LVT.
+  [INFO FLW-0991] hold, slow: setup 9.5 ps hold 13.0 ps
+  [INFO FLW-0991] hold, fast: setup 112.7 ps hold 13.7 ps
+  [INFO FLW-0994] 21 cells swapped to LVT for setup, 1 to RVT for hold.
+
+The stage's reading now agrees with sign-off's. The project's own checks on its database pass: pin order (240 bits), floorplan, no SLVT instance in the routed database or the synthesized netlist, and the scan shift through all 20 chains with slice ECO 8's database (346 s). Flat timing of slice ECO 8 and this database (``build/flat_r4_eco2vt``, two jobs) fails by 11 setup endpoints at SS in the functional mode, all across the slice boundary::
+
+  mode   corner  setup WNS        TNS   hold WNS        TNS  cross setup  cross hold  seconds
+  func   SS          -15.2     -101.2       11.0        0.0        -15.2        34.4      554
+  shift  SS          624.9        0.0       11.0        0.0       3169.4        34.4      523
+  func   FF          112.7        0.0        8.0        0.0        221.3        11.5      932
+  shift  FF          815.1        0.0        8.0        0.0       3334.2        11.5      936
+
+Nine are scan inputs into the slices' first scan registers (scan_in[8] -15.2 ps, scan_in[4] -14.7 ps, down to scan_in[3] -2.4 ps), the class of ECO 7's flat miss, and two are the core reset into the slices' reset registers (u_slice3 -11.7 ps, u_slice0 -0.2 ps). Through the slices' timing views, as sign-off times them, these paths pass.
+
+Four pins stayed over the slew limit in the whole sign-off run below, each on a net whose driver was LVT already: ``net11101`` from the test_mode input buffer ``input11102`` (BUFx4) to two of the slew split's buffers (0.350 and 0.349 ns), and the crossbar's ``dec0_slot[41]`` and ``app0_rec[1]``, each from an INVx2 (0.351 and 0.330 ns).
