@@ -162,3 +162,34 @@ The stage's reading now agrees with sign-off's. The project's own checks on its 
 Nine are scan inputs into the slices' first scan registers (scan_in[8] -15.2 ps, scan_in[4] -14.7 ps, down to scan_in[3] -2.4 ps), the class of ECO 7's flat miss, and two are the core reset into the slices' reset registers (u_slice3 -11.7 ps, u_slice0 -0.2 ps). Through the slices' timing views, as sign-off times them, these paths pass.
 
 Four pins stayed over the slew limit in the whole sign-off run below, each on a net whose driver was LVT already: ``net11101`` from the test_mode input buffer ``input11102`` (BUFx4) to two of the slew split's buffers (0.350 and 0.349 ns), and the crossbar's ``dec0_slot[41]`` and ``app0_rec[1]``, each from an INVx2 (0.351 and 0.330 ns).
+
+Whole sign-off run of vt 4
+--------------------------
+
+With the size row taken out of ``signoff/pending`` (commit f11838c), ``signoff run signoff/aft_top.toml -j 10 -D work=build/aft_top_r4_eco2_vt -D slice=build/aft_slice_r3_eco8 --record`` (about 92 min beside ECO 3, DRC alone 5,519 s)::
+
+  PASS  size         2 of 2 items passed
+  PASS  drc          3 of 3 items passed
+  PASS  lvs          7 of 7 items passed
+  PASS  ir           2 of 2 items passed
+  PASS  slack        42 of 42 items passed
+  PASS  clocks       16 of 16 items passed
+  FAIL  electrical   11 of 13 items passed
+        fail slew/func/SS: 4 pins over; worst slewsplit_1330791/A 0.3513 ns (at most 0.32), slewsplit_2630804/A 0.3496 ns (at most 0.32)
+  figures: ... synth_cells=43256 ... power_mw=245.09 period_ns=1.25 setup_slack_ns=0.010093 hold_slack_ns=0.010904 ...
+  SIGNOFF FAIL aft_top (not signed off): 28 passed; failed: electrical; not applicable: frozen, antenna, rebuilt, faults, record
+
+Size: 39,730 cells, buffers and ties aside. DRC ran on 266 of the die's 1,326 windows with no marker judged. IR: 1.33% on VDD (at u_slice0), 1.46% on VSS. Coverage 97.8% of lines and 95.7% of branches; mutants 86.7% (26 of 30) and 85% on control (17 of 20, two proved equivalent). Gate-level simulation passes all 24 runs. ``scripts/ir_sum.py`` with slice ECO 8's run: 1.68% on VDD and 1.83% on VSS, against 3%. The four slew pins stand in ``signoff/pending``.
+
+ECO 3
+-----
+
+On vt 4 with its whole run's parasitics (commit e3edb6a, eight threads, ``build/aft_top_r4_eco3``): ``ECO_RESIZE="input11102 BUFx12f_ASAP7_75t_L u_crossbar/_2314_ INVx5_ASAP7_75t_L u_crossbar/_2387_ INVx5_ASAP7_75t_L"``, no slew split (a split makes new nets that the ECO times on estimates, which is how ECO 2's own buffers came out over the limit), ``ECO_PAD_SITES=1``, the rest as ECO 2::
+
+  [INFO FLW-0971] before, slow: setup 9.5 ps, hold 13.0 ps
+  [INFO FLW-1034] input11102 resized from BUFx4_ASAP7_75t_L to BUFx12f_ASAP7_75t_L.
+  [INFO FLW-1034] u_crossbar/_2314_ resized from INVx2_ASAP7_75t_L to INVx5_ASAP7_75t_L.
+  [INFO FLW-1034] u_crossbar/_2387_ resized from INVx2_ASAP7_75t_L to INVx5_ASAP7_75t_L.
+  [INFO RSZ-0034] Found 1 slew violations.
+  [INFO FLW-0971] repair, slow: setup 9.5 ps, hold 13.0 ps
+  [INFO FLW-0972] 6 new or resized cells, 12 nets touched, 9 wires removed.
