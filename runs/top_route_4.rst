@@ -193,3 +193,7 @@ On vt 4 with its whole run's parasitics (commit e3edb6a, eight threads, ``build/
   [INFO RSZ-0034] Found 1 slew violations.
   [INFO FLW-0971] repair, slow: setup 9.5 ps, hold 13.0 ps
   [INFO FLW-0972] 6 new or resized cells, 12 nets touched, 9 wires removed.
+  [INFO FLW-0971] after, slow: setup 9.1 ps, hold 13.2 ps
+  [INFO FLW-0971] after, fast: setup 112.6 ps, hold 14.0 ps
+
+Detailed route: 349 markers after the first pass, then 156, 155 and 0; final report and GDS written (the stage in about 1 h 55 min, beside the whole run of vt 4). Sign-off's parasitics, slack and electrical checks alone on it (``build/signoff/top_r4_eco3_rc``, stopped before its clocks check finished, since the whole run below repeats it): slack passes all 42 items, and the only electrical item that fails is the pending row's own (``nothing fails under the pending row aft_top:electrical:slew/*/SS: remove the row``), so no pin is over the slew limit. The own checks on its database pass: pin order, floorplan, no SLVT instance and the scan shift through all 20 chains (326 s). The slew row was taken out of ``signoff/pending`` (commit 70ab17f) for its whole run.
