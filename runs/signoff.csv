@@ -21,16 +21,16 @@ aft_top,bench_single_slice_completions_per_cycle,1
 aft_top,bench_single_slice_requests_per_cycle,1
 aft_top,bench_sustained_completions_per_cycle,2
 aft_top,bench_sustained_requests_per_cycle,2
-aft_top,cell_area_um2,6593
+aft_top,cell_area_um2,6593.6
 aft_top,core_area_um2,127502
 aft_top,die_area_um2,129144
 aft_top,excepted_endpoints,236
 aft_top,exceptions,12
-aft_top,hold_slack_ns,0.010904
+aft_top,hold_slack_ns,0.010915
 aft_top,max_delays_ns,1
 aft_top,period_ns,1.25
-aft_top,power_mw,245.092
-aft_top,setup_slack_ns,0.010093
+aft_top,power_mw,245.091
+aft_top,setup_slack_ns,0.009944
 aft_top,synth_cells,43256
 aft_top,timed_endpoints,25476
-aft_top,wire_length_um,519704
+aft_top,wire_length_um,519684
