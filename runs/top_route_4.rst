@@ -197,3 +197,30 @@ On vt 4 with its whole run's parasitics (commit e3edb6a, eight threads, ``build/
   [INFO FLW-0971] after, fast: setup 112.6 ps, hold 14.0 ps
 
 Detailed route: 349 markers after the first pass, then 156, 155 and 0; final report and GDS written (the stage in about 1 h 55 min, beside the whole run of vt 4). Sign-off's parasitics, slack and electrical checks alone on it (``build/signoff/top_r4_eco3_rc``, stopped before its clocks check finished, since the whole run below repeats it): slack passes all 42 items, and the only electrical item that fails is the pending row's own (``nothing fails under the pending row aft_top:electrical:slew/*/SS: remove the row``), so no pin is over the slew limit. The own checks on its database pass: pin order, floorplan, no SLVT instance and the scan shift through all 20 chains (326 s). The slew row was taken out of ``signoff/pending`` (commit 70ab17f) for its whole run.
+
+Whole sign-off run of ECO 3
+---------------------------
+
+``signoff run signoff/aft_top.toml -j 15 -D work=build/aft_top_r4_eco3 -D slice=build/aft_slice_r3_eco8 --record`` on commit 70ab17f (61 min, DRC 3,419 s)::
+
+  PASS  size         2 of 2 items passed
+  PASS  electrical   13 of 13 items passed
+  PASS  slack        42 of 42 items passed
+  PASS  clocks       16 of 16 items passed
+  PASS  ir           2 of 2 items passed
+  PASS  lvs          7 of 7 items passed
+  PASS  drc          3 of 3 items passed
+  figures: ... synth_cells=43256 ... power_mw=245.09 period_ns=1.25 setup_slack_ns=0.009944 hold_slack_ns=0.010915 ...
+  SIGNOFF PASS aft_top: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+
+Port skew at SS 52.7 ps on core_clk (scan_out[16]) and 47.1 ps on mesh_clk (u_mesh_fifo/flit_data_q[33]); IR 1.33% on VDD and 1.46% on VSS (``scripts/ir_sum.py`` with slice ECO 8: 1.68% and 1.83% against 3%); DRC on 266 of the die's 1,326 windows; coverage 97.8% and 95.7%; mutants 86.7% and 85%; 24 of 24 gate-level runs.
+
+Flat timing of slice ECO 8 with this database (``build/flat_r4_eco3``) fails as on vt 4::
+
+  mode   corner  setup WNS        TNS   hold WNS        TNS  cross setup  cross hold  seconds
+  func   SS          -15.3     -102.4       10.9        0.0        -15.3        34.3      552
+  shift  SS          624.9        0.0       10.9        0.0       3169.5        34.3      519
+  func   FF          112.6        0.0        8.0        0.0        221.1        11.4      638
+  shift  FF          815.1        0.0        8.0        0.0       3334.3        11.4      621
+
+The worst path, scan_in[8] into u_slice2's scan_out[0] register, passes the top's input buffer and then, inside the slice, ``u_slice2/portbuf_031028`` (BUFx2, RVT) driving 23.3 fF with 193 ps of slew, which slows the hold buffers after it (64.7 ps for the first); the slice's view gives the top slack on the same path. The fix lies in the slice (a stronger port buffer on its scan inputs, then the slice's views and both levels' runs again) and was not made.
