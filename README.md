@@ -4,7 +4,7 @@ The atomic flow tracker sits beside the scheduler of a server processor's hardwa
 
 ![aft_top routed, with the four slices along the south and the M8 and M9 grid](runs/aft_top_route.png)
 
-**Both levels are signed off**: the sign-off command reads SIGNOFF PASS on the slice's database and on the top's, top route 4 after three ECOs and a threshold-voltage stage. The project's own flat timing across the two levels still fails by 11 setup paths at SS (below). The RTL is frozen at commit 7ff08cc (two later changes, for a failing gate-level test and for the size ceiling that sign-off's size check failed, are named in their commits), with outlines of 117.342 x 190.62 um a slice and 508.302 x 254.07 um for the top, set from areas measured in the flow. Both levels are routed to GDS with no router markers. **aft_slice is signed off**: its database is slice ECO 8, made from route 3 by timing ECOs on sign-off's own parasitics (`make slice-eco`) and a threshold-voltage stage (`make slice-vt`) that swaps RVT and LVT cells of one footprint without touching a wire; its whole sign-off run (commit fa15107, recorded in `runs/signoff.csv`) reads SIGNOFF PASS with 27 checks passed, setup +8.1 ps at SS and hold +8.0 ps at FF, and so does a second whole run on commit 183f737, whose bench holds the top's new queue-count update (the same figures; coverage and mutants as before). The top's database is route 4's ECO 3 (`build/aft_top_r4_eco3`): top route 4 took the cheaper queue-count update (commit 445dbf7, merged as 183f737) from synthesis to GDS on route 3's settings; ECO 1 gave each configuration SRAM's clock pin a buffer of its own, moved a clock buffer that the tree had left 100 um from its leaves, split long nets and repaired setup and hold; ECO 2 fed lane 0's late clock leaf from a buffer 22 um away instead of 112 um, and took five hold buffers off scan-input paths with 90 ps of hold slack; the threshold-voltage stage (vt 4) swapped drivers of slow pins and cells of short setup paths to LVT; ECO 3 resized three LVT drivers whose nets stayed over the slew limit. Each ran on sign-off's parasitics of the database before it (`make top-eco`, `make top-vt`; settings in the run record "aft_top route 4"). **aft_top is signed off**: its whole sign-off run against slice ECO 8's views (commit 70ab17f, recorded) reads SIGNOFF PASS with 29 checks passed: size (39,730 cells), DRC (on the deck's 266 of the die's 1,326 windows), LVS, IR (1.33% on VDD, 1.46% on VSS), setup (+9.9 ps at SS), hold (+10.9 ps at FF), slew, port skew (52.7 ps on core_clk, 47.1 ps on mesh_clk, at SS), power (245.1 mW on the workload at TT), coverage, mutants and gate-level simulation among them. The whole run of vt 4 before it (commit 12c0222, recorded) failed only electrical, on four pins over the slew limit. Flat timing of the two levels on it fails by 11 setup paths at SS in the functional mode (-15.3 ps worst, TNS -102.4 ps), nine from scan inputs into the slices' first scan registers (through a BUFx2 port buffer inside each slice that drives 23 fF with 193 ps of slew) and two from the core reset into the slices' reset registers, paths that the top's run reads through the slices' views with slack; hold passes (+8.0 ps at FF). The top's database before route 4, top ECO 7's threshold-voltage stage (`build/aft_top_r3_eco7_vt`, the RTL before commit 445dbf7), passed every check but size (47,041 cells against 45,000) in its whole run (commit e6b2658). The picture shows the routed top (top route 3); `runs/aft_top_r4_eco3.png` and `runs/aft_slice_eco8.png` show the final databases. `signoff/pending` is empty.
+**Both levels are signed off**: the sign-off command reads SIGNOFF PASS on the slice's database and on the top's, top route 4 after three ECOs and a threshold-voltage stage. The project's own flat timing across the two levels still fails by 11 setup paths at SS (below). The RTL is frozen at commit 7ff08cc (two later changes, for a failing gate-level test and for the size ceiling that sign-off's size check failed, are named in their commits), with outlines of 117.342 x 190.62 um a slice and 508.302 x 254.07 um for the top, set from areas measured in the flow. Both levels are routed to GDS with no router markers. **aft_slice is signed off**: its database is slice ECO 8, made from route 3 by timing ECOs on sign-off's own parasitics (`make slice-eco`) and a threshold-voltage stage (`make slice-vt`) that swaps RVT and LVT cells of one footprint without touching a wire; its whole sign-off run (commit fa15107, recorded in `runs/signoff.csv`) reads SIGNOFF PASS with 27 checks passed, setup +8.1 ps at SS and hold +8.0 ps at FF, and so does a second whole run on commit 183f737, whose bench holds the top's new queue-count update (the same figures; coverage and mutants as before). The top's database is route 4's ECO 3 (`build/aft_top_r4_eco3`): top route 4 took the cheaper queue-count update (commit 445dbf7, merged as 183f737) from synthesis to GDS on route 3's settings; ECO 1 gave each configuration SRAM's clock pin a buffer of its own, moved a clock buffer that the tree had left 100 um from its leaves, split long nets and repaired setup and hold; ECO 2 fed lane 0's late clock leaf from a buffer 22 um away instead of 112 um, and took five hold buffers off scan-input paths with 90 ps of hold slack; the threshold-voltage stage (vt 4) swapped drivers of slow pins and cells of short setup paths to LVT; ECO 3 resized three LVT drivers whose nets stayed over the slew limit. Each ran on sign-off's parasitics of the database before it (`make top-eco`, `make top-vt`; settings in the run record "aft_top route 4"). **aft_top is signed off**: its whole sign-off run against slice ECO 8's views (commit 70ab17f, recorded) reads SIGNOFF PASS with 29 checks passed: size (39,730 cells), DRC (on the deck's 266 of the die's 1,326 windows), LVS, IR (1.33% on VDD, 1.46% on VSS), setup (+9.9 ps at SS), hold (+10.9 ps at FF), slew, port skew (52.7 ps on core_clk, 47.1 ps on mesh_clk, at SS), power (245.1 mW on the workload at TT), coverage, mutants and gate-level simulation among them. The whole run of vt 4 before it (commit 12c0222, recorded) failed only electrical, on four pins over the slew limit. Flat timing of the two levels on it fails by 11 setup paths at SS in the functional mode (-15.3 ps worst, TNS -102.4 ps), nine from scan inputs into the slices' first scan registers (through a BUFx2 port buffer inside each slice that drives 23 fF with 193 ps of slew) and two from the core reset into the slices' reset registers, paths that the top's run reads through the slices' views with slack; hold passes (+8.0 ps at FF). The top's database before route 4, top ECO 7's threshold-voltage stage (`build/aft_top_r3_eco7_vt`, the RTL before commit 445dbf7), passed every check but size (47,041 cells against 45,000) in its whole run (commit e6b2658). The picture shows the routed top (top route 3); `runs/aft_top_r4_eco3.png` and `runs/aft_slice_eco8.png` show the final databases. `signoff/pending` holds one row, the project's own flat timing miss (a key that the sign-off command leaves to the project).
 
 ## Targets and results
 
