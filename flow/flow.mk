@@ -152,7 +152,7 @@ for file in 1_2_yosys.v 1_synth.sdc scan_chains.txt clock_period.txt mem.json; d
 done
 $(call orfs,$(1),$(2),$(3)) run CORNERS="$(6)" VT_SOURCE=$(4) VT_SDC_FILES=$(5) VT_SLEW_LIMIT=$(7) \
 	VT_SPEF_DIR=$(VT_SPEF_DIR) VT_SETUP_MARGIN=$(VT_SETUP_MARGIN) VT_HOLD_MARGIN=$(VT_HOLD_MARGIN) \
-	VT_SETUP_GUARD=$(VT_SETUP_GUARD) VT_DRY_RUN=$(VT_DRY_RUN) RUN_SCRIPT=$(3)/vt_swap.tcl RUN_LOG_NAME_STEM=6_0_vt
+	VT_SETUP_GUARD=$(VT_SETUP_GUARD) VT_TO_LVT="$(VT_TO_LVT)" VT_DRY_RUN=$(VT_DRY_RUN) RUN_SCRIPT=$(3)/vt_swap.tcl RUN_LOG_NAME_STEM=6_0_vt
 $(if $(VT_DRY_RUN)$(VT_NO_FINISH),,$(call orfs,$(1),$(2),$(3)) do-6_report do-gds)
 endef
 
@@ -164,6 +164,8 @@ VT_SETUP_MARGIN ?= 10
 VT_HOLD_MARGIN  ?= 3
 VT_SETUP_GUARD  ?= 30
 VT_DRY_RUN      ?=
+# VT_TO_LVT: cells taken to LVT by name before the passes, and kept there
+VT_TO_LVT       ?=
 # VT_NO_FINISH = 1 writes the database without the final report and GDS,
 # for a later ECO stage that starts from it
 VT_NO_FINISH    ?=

@@ -141,8 +141,38 @@ report_checks -path_delay min -group_path_count 3 -digits 1 -format end
 # at any corner goes to LVT, whose stronger drive gives a sharper edge; the
 # wire's own share of the slew stays.
 set to_lvt {}
-# Drivers that the slew step took to LVT stay there in the hold step
+# Drivers that the slew step took to LVT, and the cells named in VT_TO_LVT,
+# stay there in the hold step
 set slew_cells {}
+
+# VT_TO_LVT: cells taken to LVT by name, on paths that the level's own
+# constraints pass and that timing across the hierarchy misses. Flat timing
+# of slice ECO 8 with top route 4 ECO 3 read -15.3 ps at SS on the scan
+# inputs into the slices' port registers (chains of BUFx2 RVT hold buffers
+# inside each slice, whose budget counts from the slice registers' clock,
+# 219 ps ahead of the top's), and -11.9 ps on the core reset through the
+# top's RVT repair buffers into u_slice3's reset register.
+if { [env_var_exists_and_non_empty VT_TO_LVT] } {
+  set named 0
+  foreach name $::env(VT_TO_LVT) {
+    set inst [$block findInst $name]
+    if { $inst == "NULL" } {
+      utl::error FLW 998 "VT_TO_LVT names $name, which the block doesn't have."
+    }
+    set master [[$inst getMaster] getName]
+    if { [string match *_ASAP7_75t_L $master] } {
+      utl::error FLW 999 "VT_TO_LVT names $name, which is LVT already ($master)."
+    }
+    if { ![swap $name L] } {
+      utl::error FLW 1000 "VT_TO_LVT names $name ($master), which has no LVT twin."
+    }
+    dict set slew_cells $name 1
+    lappend to_lvt $name
+    incr named
+  }
+  utl::info FLW 1001 "$named cells named in VT_TO_LVT to LVT."
+  report_slack "named"
+}
 if { [env_var_exists_and_non_empty VT_SLEW_LIMIT] } {
   set drivers {}
   set over 0
