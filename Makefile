@@ -23,9 +23,14 @@ ci:
 	bash scripts/ci.sh
 
 # Every level from a clean checkout to GDS, then the sign-off command on each
-# and the project's own checks
-signoff: slice-finish slice-abstract top-finish
-	SIGNOFF_CORES=$(SIGNOFF_CORES) bash scripts/signoff.sh
+# and the project's own checks, as the chain of stages in flow/chain.toml. A
+# stage runs again when the content of its inputs changed, and so does every
+# stage after it. CHAIN_ARGS="--dry-run" says which would run and why.
+CHAIN_ARGS ?=
+signoff:
+	python3 scripts/chain/chain.py --set SIGNOFF_CORES=$(SIGNOFF_CORES) \
+		--set SLICE_CPUS=$(SLICE_CPUS) --set SLICE_THREADS=$(SLICE_THREADS) \
+		--set TOP_CPUS=$(TOP_CPUS) --set TOP_THREADS=$(TOP_THREADS) $(CHAIN_ARGS)
 
 clean:
 	rm -rf build/*

@@ -20,6 +20,7 @@ step() {
 }
 
 function_group() {
+  step chain-tests python3 scripts/chain/test_chain.py
   step function-top signoff run signoff/aft_top.toml -j 4 --only lock,design,bench,coverage,mutants --out build/signoff/ci_function_top
   step function-slice signoff run signoff/aft_slice.toml -j 4 --only lock,design,bench --out build/signoff/ci_function_slice
 }
@@ -39,7 +40,7 @@ wait "$function_pid"
 
 passed=0
 failed=0
-for name in function-top function-slice flow-slice early-slice floorplan-slice synth-top early-top; do
+for name in chain-tests function-top function-slice flow-slice early-slice floorplan-slice synth-top early-top; do
   echo "=== $name"
   tail -n 40 "$logs/$name.log"
   if [ -f "$logs/$name.rc" ] && [ "$(cat "$logs/$name.rc")" = 0 ]; then
