@@ -11,7 +11,7 @@ aft_slice,excepted_endpoints,0
 aft_slice,exceptions,2
 aft_slice,hold_slack_ns,0.008023
 aft_slice,period_ns,1.25
-aft_slice,power_mw,56.5563
+aft_slice,power_mw,56.5566
 aft_slice,setup_slack_ns,0.008105
 aft_slice,synth_cells,63227
 aft_slice,timed_endpoints,34120

@@ -136,3 +136,34 @@ After the top's queue-count update was merged (commit 183f737), whose RTL the sl
   SIGNOFF PASS aft_slice: 27 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults, record
 
 Its recorded figures equal the first run's; lines 100%, branches 99.4%, mutants 29 of 30 and 19 of 20 caught.
+
+Threshold-voltage stage on ECO 8 (vt 4): the scan inputs for flat timing
+-------------------------------------------------------------------------
+
+Flat timing of slice ECO 8 with top route 4 ECO 3 missed setup at SS on nine paths from the top's scan inputs into the slices' port registers (``scan_out[0]``, ``[2]`` and ``[3]``, whose D pins take ``scan_in`` in the functional mode). In the slice's own constraints these paths keep 173 to 200 ps of setup at SS, because the input budget counts from the slice registers' mean clock arrival. In the flat netlist the slices' registers are clocked about 220 ps ahead of the top's, from whose mean the top's port budgets count, so the same 60% reaches the slice pin that much later. Inside the slice each path runs through four to seven BUFx2 RVT cells that hold repair left there against a minimum input delay of zero. A probe with OpenSTA (``replace_cell`` on sign-off's netlists and parasitics, in ``/tmp``, not committed) took the 15 buffers of the three paths to LVT:
+
+==============================  =========================  =========================
+path (u_slice2, flat, SS/FF)    ECO 8                      15 buffers LVT
+==============================  =========================  =========================
+scan_in[8] to scan_out[0], SS   -15.3 ps                   +48.5 ps
+scan_in[10] to scan_out[2], SS  -12.6 ps                   +43.6 ps
+scan_in[11] to scan_out[3], SS  -2.5 ps (u_slice0)         +34.5 ps
+worst hold of these, FF         61.5 ps                    56.8 ps
+slice alone, worst hold, FF     12.1 ps (scan_in[3])       7.5 ps (scan_in[3])
+==============================  =========================  =========================
+
+The reset register's path (``rst_n`` to ``reset_n``) was left as it is, since alone the slice holds it by only 14.7 ps at FF; its flat miss is mended at the top. The threshold-voltage stage now takes cells by name (``VT_TO_LVT``, commit ff7092a), before its passes and kept out of the hold step. It ran on ECO 8 with the parasitics of ECO 8's whole run, with no setup margin (so that no other cell moves), ``VT_HOLD_MARGIN=3``, eight threads (``build/aft_slice_r3_eco8_vt``)::
+
+  [INFO FLW-0991] before, fast: setup 245.3 ps hold 8.0 ps
+  [INFO FLW-1001] 15 cells named in VT_TO_LVT to LVT.
+  [INFO FLW-0991] named, slow: setup 8.1 ps hold 25.3 ps
+  [INFO FLW-0991] named, fast: setup 245.3 ps hold 7.8 ps
+  [INFO FLW-0993] Hold pass 1: 0 paths under 3 ps, 0 cells to RVT, 0 with no LVT cell over 30 ps of setup slack.
+
+No wire changed, so the LEF written from it (``make slice-abstract``, one corner a session) equals ECO 8's. In the slow view the setup constraint of ``scan_in[3]`` fell from -140.4 to -165.4 ps and its hold constraint rose from 221.8 to 237.3 ps. The project's own checks on the routed database pass: floorplan (four chains), no SLVT instance, and the scan shift through all four chains.
+
+Its whole sign-off run (``signoff run signoff/aft_slice.toml -j 6 -D work=build/aft_slice_r3_eco8_vt --out build/signoff/aft_slice_vt --record``, 45 minutes)::
+
+  SIGNOFF PASS aft_slice: 27 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults, record
+
+Setup +8.1 ps at SS and hold +8.0 ps at FF, as on ECO 8; power 56.557 mW (ECO 8: 56.556 mW). This is the slice's database from here on.
