@@ -29,8 +29,8 @@ aft_top,exceptions,12
 aft_top,hold_slack_ns,0.010915
 aft_top,max_delays_ns,1
 aft_top,period_ns,1.25
-aft_top,power_mw,245.091
-aft_top,setup_slack_ns,0.009944
+aft_top,power_mw,245.093
+aft_top,setup_slack_ns,0.016117
 aft_top,synth_cells,43256
 aft_top,timed_endpoints,25476
 aft_top,wire_length_um,519684

@@ -224,3 +224,70 @@ Flat timing of slice ECO 8 with this database (``build/flat_r4_eco3``) fails as 
   shift  FF          815.1        0.0        8.0        0.0       3334.3        11.4      621
 
 The worst path, scan_in[8] into u_slice2's scan_out[0] register, passes the top's input buffer and then, inside the slice, ``u_slice2/portbuf_031028`` (BUFx2, RVT) driving 23.3 fF with 193 ps of slew, which slows the hold buffers after it (64.7 ps for the first); the slice's view gives the top slack on the same path. The fix lies in the slice (a stronger port buffer on its scan inputs, then the slice's views and both levels' runs again) and was not made.
+
+Threshold-voltage stage on ECO 3 (vt 5): flat timing closed
+------------------------------------------------------------
+
+Two of the eleven flat misses were the core reset into u_slice3's and u_slice0's reset registers (-11.9 and -0.4 ps at SS). Each runs from ``u_core_reset`` through six to eight of the placer's repair buffers across the top, most of them RVT (``place23537`` BUFx3 with 164 ps of slew, then ``place23536``, ``place23535``, ``wire28049`` and ``load_slew28048`` towards u_slice3, ``place23555``, ``place23554``, ``place23552`` and ``place23550`` towards u_slice0), about 780 ps before the slice pin. Inside the slice the path holds by only 14.7 ps at FF, so it is mended here. The other nine lie inside the slices and were mended there (slice vt 4, run record "aft_slice ECO 5 and 6").
+
+The threshold-voltage stage on ECO 3 took those nine buffers to LVT by name (``VT_TO_LVT``, commit ff7092a), with the parasitics of ECO 3's whole run, no setup margin, ``VT_HOLD_MARGIN=10``, ``TOP_VT_SLEW_LIMIT=300``, four threads, and no final report (``build/aft_top_r4_eco3_vt``)::
+
+  [INFO FLW-0991] before, slow: setup 9.3 ps hold 13.1 ps
+  [INFO FLW-1001] 9 cells named in VT_TO_LVT to LVT.
+  [INFO FLW-0991] named, fast: setup 112.6 ps hold 14.0 ps
+  [INFO FLW-0997] Slew: 0 pins over 300 ps, 0 of 0 drivers to LVT.
+  [INFO FLW-0993] Hold pass 1: 0 paths under 10 ps, 0 cells to RVT, 0 with no LVT cell over 30 ps of setup slack.
+
+Its final report and GDS were then written against slice vt 4's views, so that the GDS holds that slice (``make top-redo-6_report``, ``top-redo-gds`` with ``SLICE_VIEWS`` on ``build/aft_slice_r3_eco8_vt``). The own checks on the database pass: pin order (240 bits), floorplan (20 chains, channels of 11.83 um), no SLVT instance, and the scan shift through all 20 chains with slice vt 4's database (508 s).
+
+Its first whole sign-off run (commit cc09cb3) failed only ``levels``::
+
+  FAIL  levels       0 of 1 items passed, 0 s
+        fail aft_slice: no run of its own has judged this GDS; see 'signoff help levels'
+
+The command looks for the slice's own run under ``build/signoff/aft_slice`` unless the slice's macro entry names its report, and slice vt 4's run had its own out folder. The same run also counted only the top's 18.9 mW of power, without the four slices' 56.6 mW each. ``signoff/aft_top.toml`` now names the report (``-D slice_report``, by default ``build/signoff/aft_slice/report.json``, commit 5c66854), and ``levels`` alone then passed.
+
+Flat timing of slice vt 4 with vt 5 (``build/flat_vt5``, two jobs), on the sign-off netlists and parasitics of the slice's whole run and of the first top run::
+
+  mode   corner  setup WNS        TNS   hold WNS        TNS  cross setup  cross hold  seconds
+  func   SS           14.4        0.0       10.9        0.0         25.1        34.3      957
+  shift  SS          624.9        0.0       10.9        0.0       3169.5        34.3      935
+  func   FF          112.6        0.0        8.0        0.0        226.7        11.4      892
+  shift  FF          815.1        0.0        8.0        0.0       3334.3        11.4      864
+
+=====================================  ==================  ==================
+flat timing, functional mode           ECO 3 with ECO 8    vt 5 with vt 4
+=====================================  ==================  ==================
+setup WNS at SS                        -15.3 ps            +14.4 ps
+setup TNS at SS                        -102.4 ps           0
+setup misses at SS                     11                  0
+worst path across the boundary, SS     -15.3 ps            +25.1 ps
+hold WNS at FF                         +8.0 ps             +8.0 ps
+=====================================  ==================  ==================
+
+The worst flat path now lies inside u_slice2 (a write-buffer valid bit into the history register file, +14.4 ps), and the worst across the boundary is scan_in[3] into u_slice0's ``scan_out[3]`` register (+25.1 ps).
+
+Whole sign-off run of vt 5
+--------------------------
+
+``signoff run signoff/aft_top.toml -j 11 -D work=build/aft_top_r4_eco3_vt -D slice=build/aft_slice_r3_eco8_vt -D slice_report=build/signoff/aft_slice_vt/report.json --out build/signoff/aft_top_vt5 --record`` (commit 5c66854, about 75 minutes beside a slice route on four cores)::
+
+  PASS  slack        42 of 42 items passed
+  PASS  clocks       16 of 16 items passed
+  PASS  drc          3 of 3 items passed
+  PASS  levels       1 of 1 items passed
+  SIGNOFF PASS aft_top: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+
+=========================  ==================  ==================
+figure                     ECO 3               vt 5
+=========================  ==================  ==================
+setup at SS                +9.9 ps             +16.1 ps
+hold, worst corner         +10.9 ps (SS)       +10.9 ps (SS)
+hold at FF                 not read            +14.0 ps
+port skew at SS            52.7 / 47.1 ps      52.7 / 47.1 ps
+IR drop VDD / VSS          1.33 / 1.46%        1.33 / 1.46%
+power (workload, TT)       245.1 mW            245.1 mW
+flat setup at SS           -15.3 ps            +14.4 ps
+=========================  ==================  ==================
+
+Size 39,730 cells; DRC on 266 of the die's 1,326 windows; coverage 97.8% of lines and 95.7% of branches; mutants 86.7% and 85%; 24 of 24 gate-level runs. ``scripts/ir_sum.py`` with slice vt 4's run: 1.68% on VDD and 1.83% on VSS against 3%. No wire moved from ECO 3, so ``aft_top_r4_eco3.png`` shows this layout too. This is the top's database from here on.
