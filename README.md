@@ -25,7 +25,7 @@ The atomic flow tracker sits beside the scheduler of a server processor's hardwa
 | line and branch coverage | 90% | slice: 100% of lines, 99.4% of branches (one else branch listed by the run); top: 97.8% of lines, 95.7% of branches | whole sign-off runs of slice vt 4, slice ECO 8, route 4 vt 5 and route 4 ECO 3 |
 | gate-level simulation | every bench run passes | slice: every run of the synthesized and routed netlists passes (24 of 24); top: 24 of 24 | whole sign-off runs of slice vt 4, slice ECO 8, route 4 vt 5 and route 4 ECO 3 |
 | slice timing at SS | 0 | vt 4: setup +8.1 ps, hold +8.0 ps at FF; ECO 8: setup +8.1 ps, hold +8.0 ps at FF (+25.3 ps at SS); vt 2: setup +13.9 ps, hold -1.3 ps at FF; route 3: setup -50.5 ps, hold -3.2 ps | whole sign-off runs of slice vt 4 (commit 0919f71), slice ECO 8 (commit fa15107), slice vt 2 (commit 2fe0e21) and slice route 3 |
-| top timing at SS | 0 | route 4 vt 5 against slice vt 4's views: setup +16.1 ps, hold +10.9 ps at SS and +14.0 ps at FF, port skew 52.7 and 47.1 ps; flat timing of the two: setup +14.4 ps at SS, hold +8.0 ps at FF; route 4 ECO 3 against slice ECO 8's views: setup +9.9 ps, hold +10.9 ps at FF, port skew 52.7 ps on core_clk (at most 62.5) and 47.1 ps on mesh_clk (at most 50); route 4's threshold-voltage stage on ECO 2: setup +10.1 ps, hold +10.9 ps at FF; route 4 ECO 2: setup +9.7 ps, hold +3.5 ps at SS, timing checks alone; route 4: setup -35.9 ps, hold -28.2 ps, timing checks alone; ECO 7's threshold-voltage stage (route 3): setup +11.5 ps, hold +10.6 ps at FF, port skew 57.9 and 22.7 ps; route 3: setup -40.2 ps, hold -60.8 ps; flat timing of slice ECO 8 with route 4 ECO 3: -15.3 ps setup at SS (11 paths into the slices), hold +8.0 ps at FF (vt 4: -15.2 ps, +8.0 ps); with ECO 7's threshold-voltage stage -17.4 ps setup (one path), hold +6.8 ps | whole sign-off runs of route 4 vt 5 (commit 5c66854), route 4 ECO 3 (commit 70ab17f), route 4's threshold-voltage stage on ECO 2 (commit 12c0222), top ECO 7's threshold-voltage stage (commit e6b2658) and top route 3; timing checks alone on route 4 and its ECOs; `scripts/flat_timing/flat_timing.py` on the runs of slice ECO 8 with both |
+| top timing at SS | 0 | route 4 vt 5 against slice vt 4's views: setup +16.1 ps, hold +10.9 ps at SS and +14.0 ps at FF, port skew 52.7 and 47.1 ps; flat timing of the two: setup +14.4 ps at SS, hold +8.0 ps at FF; route 4 ECO 3 against slice ECO 8's views: setup +9.9 ps, hold +10.9 ps at SS (+14.0 ps at FF), port skew 52.7 ps on core_clk (at most 62.5) and 47.1 ps on mesh_clk (at most 50); route 4's threshold-voltage stage on ECO 2: setup +10.1 ps, hold +10.9 ps, the worst corner's; route 4 ECO 2: setup +9.7 ps, hold +3.5 ps at SS, timing checks alone; route 4: setup -35.9 ps, hold -28.2 ps, timing checks alone; ECO 7's threshold-voltage stage (route 3): setup +11.5 ps, hold +10.6 ps at FF, port skew 57.9 and 22.7 ps; route 3: setup -40.2 ps, hold -60.8 ps; flat timing of slice ECO 8 with route 4 ECO 3: -15.3 ps setup at SS (11 paths into the slices), hold +8.0 ps at FF (vt 4: -15.2 ps, +8.0 ps); with ECO 7's threshold-voltage stage -17.4 ps setup (one path), hold +6.8 ps | whole sign-off runs of route 4 vt 5 (commit 5c66854), route 4 ECO 3 (commit 70ab17f), route 4's threshold-voltage stage on ECO 2 (commit 12c0222), top ECO 7's threshold-voltage stage (commit e6b2658) and top route 3; timing checks alone on route 4 and its ECOs; `scripts/flat_timing/flat_timing.py` on the runs of slice ECO 8 with both |
 | SLVT instances | none | none in either level's synthesized netlist or routed database | `scripts/check_slvt.py` on slice route 3, top route 3, slice vt 2, slice ECO 8, top vt 1, top ECO 5, top ECO 6's and ECO 7's threshold-voltage stages, route 4 ECO 2, its threshold-voltage stage (with its synthesized netlist) and route 4 ECO 3 |
 | slice cells (planned 24,000; limit file 48,000) | at most 72,000 synthesized | 63,235 | flow synthesis of slice route 3 |
 | top cells (planned 15,000; limit file 30,000) | at most 45,000 synthesized | 39,730 by sign-off's count from commit 445dbf7 (top route 4 and its ECOs); 47,041 before it (route 3 and its ECOs, a miss) | whole sign-off runs of route 4 ECO 3, route 4's threshold-voltage stage on ECO 2 and top route 3's databases |
