@@ -23,7 +23,12 @@ Sign-off's parasitics, slack and electrical checks alone on the routed database 
   FAIL  electrical   7 of 13 items passed
         fail slew/func/SS: 57 pins over; worst u_port_records/_34262_/B1 0.3479 ns (at most 0.32)
 
-Hold passes at every corner. The clock checks had not finished when this was written.
+Hold passes at every corner. The clock checks (the same run)::
+
+  FAIL  clocks       8 of 10 items passed
+        fail slew/func/TT: 89.978 ps (at most 60), u_port_records/gen_record[1].record_last[2]$_DFF_P_/CLK; 110 of 7757 pins over
+
+This is route 3's clock slew miss again, which slice ECO 7 cleared by putting every register of a clock leaf over 50 ps at SS behind a buffer near it. The chain's slice ECO now asks for that split (``SLICE_ECO_CLOCK_SPLIT='50 0 10 BUFx4f_ASAP7_75t_L'``); a dry run in the clone with that table skips every stage up to the extraction and would run the ECO and everything after it.
 
 ===================  ========================  ========================
 figure               slice route 3             chain 1
