@@ -36,6 +36,7 @@ figure               slice route 3             chain 1
 setup at SS          -50.5 ps                  -65.6 ps (253 endpoints)
 hold                 -3.2 ps                   passes
 pins over 320 ps     not read                  57 at SS
+clock slew at TT     not read                  90.0 ps (110 pins)
 DRC markers          0                         0
 ===================  ========================  ========================
 
