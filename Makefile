@@ -3,6 +3,8 @@ SHELL := /bin/bash
 export TMPDIR := /tmp
 
 SIGNOFF_CORES ?= 4
+SIGNOFF_JOBS ?= 8
+SIGNOFF_CPUS ?= 0-11
 
 include flow/flow.mk
 
@@ -23,12 +25,14 @@ ci:
 	bash scripts/ci.sh
 
 # Every level from a clean checkout to GDS, then the sign-off command on each
-# and the project's own checks, as the chain of stages in flow/chain.toml. A
-# stage runs again when the content of its inputs changed, and so does every
-# stage after it. CHAIN_ARGS="--dry-run" says which would run and why.
+# and the project's own checks, as the chain of stages in flow/chain.toml;
+# stages of the slice's and the top's branches run side by side. A stage runs
+# again when the content of its inputs changed, and so does every stage that
+# needs it. CHAIN_ARGS="--dry-run" says which would run and why.
 CHAIN_ARGS ?=
 signoff:
 	python3 scripts/chain/chain.py --set SIGNOFF_CORES=$(SIGNOFF_CORES) \
+		--set SIGNOFF_JOBS=$(SIGNOFF_JOBS) --set SIGNOFF_CPUS=$(SIGNOFF_CPUS) \
 		--set SLICE_CPUS=$(SLICE_CPUS) --set SLICE_THREADS=$(SLICE_THREADS) \
 		--set TOP_CPUS=$(TOP_CPUS) --set TOP_THREADS=$(TOP_THREADS) $(CHAIN_ARGS)
 

@@ -247,26 +247,53 @@ def stage_environment(root):
     return environment
 
 
-def run_command(stage, root, log_path):
+def start_command(stage, root, log_path):
     environment = stage_environment(root)
     log_path.parent.mkdir(parents=True, exist_ok=True)
-    with open(log_path, "w") as log:
-        log.write(stage.command + "\n\n")
-        log.flush()
-        result = subprocess.run(["bash", "-c", stage.command], cwd=root, env=environment,
-                                stdin=subprocess.DEVNULL, stdout=log, stderr=subprocess.STDOUT)
-    return result.returncode
+    log = open(log_path, "w")
+    log.write(stage.command + "\n\n")
+    log.flush()
+    process = subprocess.Popen(["bash", "-c", stage.command], cwd=root, env=environment,
+                               stdin=subprocess.DEVNULL, stdout=log, stderr=subprocess.STDOUT)
+    log.close()
+    return process
 
 
-def chain(stages, root, state, first=None, last=None, dry_run=False):
+def ancestors(stages, name):
+    """The stage and every stage that it needs, directly or not."""
+    by_name = {stage.name: stage for stage in stages}
+    found, todo = set(), [name]
+    while todo:
+        current = todo.pop()
+        if current not in found:
+            found.add(current)
+            todo += by_name[current].needs
+    return found
+
+
+def descendants(stages, name):
+    """The stage and every stage that needs it, directly or not."""
+    found = {name}
+    for stage in stages:
+        if any(need in found for need in stage.needs):
+            found.add(stage.name)
+    return found
+
+
+# Stages run as soon as every stage that they need is settled, so stages of
+# different branches (the slice's ECO and the top's base flow) run side by
+# side; the table gives each branch its own cores.
+def chain(stages, root, state, first=None, last=None, dry_run=False, poll=0.5):
     names = [stage.name for stage in stages]
     for option, name in (("--from", first), ("--until", last)):
         if name is not None and name not in names:
             raise ChainError(f"{option} {name}: no such stage")
-    if first and last and names.index(first) > names.index(last):
-        raise ChainError(f"--from {first} comes after --until {last}")
     if last:
-        stages = stages[:names.index(last) + 1]
+        selected = ancestors(stages, last)
+        if first and first not in selected:
+            raise ChainError(f"--from {first} is no stage that --until {last} needs")
+        stages = [stage for stage in stages if stage.name in selected]
+    forced = descendants(stages, first) if first else set()
 
     # Every input is found before anything runs
     resolved, problems = {}, []
@@ -278,58 +305,69 @@ def chain(stages, root, state, first=None, last=None, dry_run=False):
     hashes = {path: file_hash(root / path) for paths in resolved.values() for path in paths}
 
     width = max(len(stage.name) for stage in stages)
-    records = {}
-    restart = None
-    forced = False
-    for stage in stages:
-        stamp_path = state / "stamps" / f"{stage.name}.json"
-        log_path = state / "logs" / f"{stage.name}.log"
-        inputs = {path: hashes[path] for path in resolved[stage.name]}
-        forced = forced or stage.name == first
-        stamp = read_stamp(stamp_path)
+    records = {}        # settled stages: stamp of a skipped stage, record of one that ran
+    ran = set()         # stages run (or, in a dry run, that would run) in this call
+    pending = list(stages)
+    running = {}        # stage name: (stage, process, start, key, inputs)
+    failed = False
 
-        # Why the stage runs, or None when it is up to date
-        key = None
-        if stamp is None:
-            reason = "no stamp"
-        elif not stamp:
-            reason = "stamp unreadable"
-        elif forced:
-            reason = f"forced from {first}"
-        elif restart:
-            reason = f"after {restart}"
-        else:
-            key = stage_key(stage, inputs, records)
-            if stamp.get("key") != key:
-                reason = key_change(stage, stamp, inputs, records)
+    def settle_ready():
+        for stage in list(pending):
+            if not all(need in records or (dry_run and need in ran) for need in stage.needs):
+                continue
+            pending.remove(stage)
+            stamp_path = state / "stamps" / f"{stage.name}.json"
+            log_path = state / "logs" / f"{stage.name}.log"
+            inputs = {path: hashes[path] for path in resolved[stage.name]}
+            stamp = read_stamp(stamp_path)
+            rerun = [need for need in stage.needs if need in ran]
+
+            # Why the stage runs, or None when it is up to date
+            key = None
+            if stamp is None:
+                reason = "no stamp"
+            elif not stamp:
+                reason = "stamp unreadable"
+            elif stage.name in forced:
+                reason = f"forced from {first}"
+            elif rerun:
+                reason = f"after {rerun[0]}"
             else:
-                reason = output_change(stage, stamp, root)
+                key = stage_key(stage, inputs, records)
+                if stamp.get("key") != key:
+                    reason = key_change(stage, stamp, inputs, records)
+                else:
+                    reason = output_change(stage, stamp, root)
 
+            label = stage.name.ljust(width)
+            if reason is None:
+                print(f"{label}  skip (up to date)", flush=True)
+                records[stage.name] = stamp
+                continue
+            ran.add(stage.name)
+            if dry_run:
+                print(f"{label}  would run ({reason})", flush=True)
+                continue
+
+            # Run; the stamp is written only after the outputs are there
+            key = key or stage_key(stage, inputs, records)
+            print(f"{label}  running ({reason}), log {shown(log_path, root)}", flush=True)
+            stamp_path.unlink(missing_ok=True)
+            process = start_command(stage, root, log_path)
+            running[stage.name] = (stage, process, time.monotonic(), key, inputs)
+
+    def finish(stage, code, start, key, inputs):
         label = stage.name.ljust(width)
-        if reason is None:
-            print(f"{label}  skip (up to date)", flush=True)
-            records[stage.name] = stamp
-            continue
-        restart = restart or stage.name
-        if dry_run:
-            print(f"{label}  would run ({reason})", flush=True)
-            continue
-
-        # Run, then stamp only after the outputs are there
-        key = key or stage_key(stage, inputs, records)
-        print(f"{label}  running ({reason}), log {shown(log_path, root)}", flush=True)
-        stamp_path.unlink(missing_ok=True)
-        start = time.monotonic()
-        code = run_command(stage, root, log_path)
+        log_path = state / "logs" / f"{stage.name}.log"
         if code != 0:
             print(f"chain: {stage.name} failed with exit {code}; log {shown(log_path, root)}",
-                  file=sys.stderr)
-            return 1
+                  file=sys.stderr, flush=True)
+            return False
         missing = [path for path in stage.outputs if not (root / path).is_file()]
         if missing:
             print(f"chain: {stage.name} left no {listed(missing)}; log {shown(log_path, root)}",
-                  file=sys.stderr)
-            return 1
+                  file=sys.stderr, flush=True)
+            return False
         record = {
             "stage": stage.name,
             "key": key,
@@ -338,9 +376,28 @@ def chain(stages, root, state, first=None, last=None, dry_run=False):
             "needs": {name: need_record(records[name]) for name in stage.needs},
             "outputs": {path: file_hash(root / path) for path in stage.outputs},
         }
-        write_stamp(stamp_path, record)
+        write_stamp(state / "stamps" / f"{stage.name}.json", record)
         records[stage.name] = record
         print(f"{label}  done in {elapsed(time.monotonic() - start)}", flush=True)
+        return True
+
+    # After a failure nothing new starts; stages already running finish and keep their stamps
+    settle_ready()
+    while running:
+        time.sleep(poll)
+        for name, (stage, process, start, key, inputs) in list(running.items()):
+            code = process.poll()
+            if code is None:
+                continue
+            del running[name]
+            if not finish(stage, code, start, key, inputs):
+                failed = True
+        if not failed:
+            settle_ready()
+    if failed:
+        print(f"chain: not started: {', '.join(stage.name for stage in pending) or 'none'}",
+              file=sys.stderr, flush=True)
+        return 1
     return 0
 
 
@@ -351,8 +408,8 @@ def main():
     parser.add_argument("--state", type=Path, help="stamps and logs (default build/chain)")
     parser.add_argument("--set", action="append", default=[], metavar="NAME=VALUE",
                         help="a variable of the table")
-    parser.add_argument("--from", dest="first", metavar="STAGE", help="run this stage and every later one")
-    parser.add_argument("--until", dest="last", metavar="STAGE", help="stop after this stage")
+    parser.add_argument("--from", dest="first", metavar="STAGE", help="run this stage and every stage that needs it")
+    parser.add_argument("--until", dest="last", metavar="STAGE", help="run this stage and the stages that it needs, no other")
     parser.add_argument("--dry-run", action="store_true", help="say what would run and why")
     parser.add_argument("--list", action="store_true", help="list the stages")
     arguments = parser.parse_args()

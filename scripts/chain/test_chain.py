@@ -12,7 +12,8 @@ from pathlib import Path
 DRIVER = Path(__file__).resolve().parent / "chain.py"
 
 # Four stages: two needs one, three needs two, four needs one alone but comes
-# after three in the chain. Each stage adds its name to ran.txt.
+# after three in the table, so two and four run side by side. Each stage adds
+# its name to ran.txt.
 TABLE = """
 unkeyed = ["CPUS"]
 
@@ -92,8 +93,13 @@ class ChainTest(unittest.TestCase):
     def stamp(self, stage):
         return self.root / "build" / "chain" / "stamps" / f"{stage}.json"
 
+    # Stages of different branches run side by side, so only the order that
+    # the needs give is fixed
     def assertRan(self, stages):
-        self.assertEqual(self.ran, stages, self.output)
+        self.assertEqual(sorted(self.ran), sorted(stages), self.output)
+        for stage, need in [("two", "one"), ("three", "two"), ("four", "one")]:
+            if stage in self.ran and need in self.ran:
+                self.assertLess(self.ran.index(need), self.ran.index(stage), self.output)
 
     def test_first_run_runs_every_stage(self):
         self.assertEqual(self.chain(), 0, self.output)
@@ -117,11 +123,11 @@ class ChainTest(unittest.TestCase):
         self.assertEqual(self.chain(), 0, self.output)
         self.assertRan([])
 
-    def test_changed_input_reruns_its_stage_and_every_later_one(self):
+    def test_changed_input_reruns_its_stage_and_the_stages_that_need_it(self):
         self.assertEqual(self.chain(), 0, self.output)
         self.write("src/two/b.txt", "two b, edited\n")
         self.assertEqual(self.chain(), 0, self.output)
-        self.assertRan(["two", "three", "four"])
+        self.assertRan(["two", "three"])
         self.assertIn("two b, edited", (self.root / "out" / "three.txt").read_text())
         self.assertEqual(self.chain(), 0, self.output)
         self.assertRan([])
@@ -130,7 +136,7 @@ class ChainTest(unittest.TestCase):
         self.assertEqual(self.chain(), 0, self.output)
         self.write("src/three/deep/c.txt", "three c, edited\n")
         self.assertEqual(self.chain(), 0, self.output)
-        self.assertRan(["three", "four"])
+        self.assertRan(["three"])
 
     def test_new_file_in_a_glob_reruns(self):
         self.assertEqual(self.chain(), 0, self.output)
@@ -142,26 +148,29 @@ class ChainTest(unittest.TestCase):
         self.assertEqual(self.chain(), 0, self.output)
         self.write("out/two.txt", "spoilt\n")
         self.assertEqual(self.chain(), 0, self.output)
-        self.assertRan(["two", "three", "four"])
+        self.assertRan(["two", "three"])
         (self.root / "out" / "four.txt").unlink()
         self.assertEqual(self.chain(), 0, self.output)
         self.assertRan(["four"])
 
-    def test_failing_command_stops_the_chain_and_writes_no_stamp(self):
+    def test_failing_command_stops_its_branch_and_writes_no_stamp(self):
+        # four started beside two and finishes; three, after two, never starts
         self.assertEqual(self.chain("--set", "FAIL=false"), 1, self.output)
-        self.assertRan(["one"])
-        self.assertTrue(self.stamp("one").exists())
-        for stage in ["two", "three", "four"]:
+        self.assertRan(["one", "four"])
+        for stage in ["one", "four"]:
+            self.assertTrue(self.stamp(stage).exists(), stage)
+        for stage in ["two", "three"]:
             self.assertFalse(self.stamp(stage).exists(), stage)
         self.assertIn("two failed", self.output)
         self.assertIn("build/chain/logs/two.log", self.output)
+        self.assertIn("not started: three", self.output)
 
     def test_failing_rerun_removes_the_old_stamp(self):
         self.assertEqual(self.chain(), 0, self.output)
         self.assertEqual(self.chain("--set", "FAIL=false"), 1, self.output)
         self.assertFalse(self.stamp("two").exists())
         self.assertEqual(self.chain(), 0, self.output)
-        self.assertRan(["two", "three", "four"])
+        self.assertRan(["two", "three"])
 
     def test_missing_output_fails_the_stage(self):
         self.write_table(TABLE.replace('outputs = ["out/four.txt"]', 'outputs = ["out/five.txt"]'))
@@ -183,26 +192,34 @@ class ChainTest(unittest.TestCase):
         self.assertRan([])
         self.assertIn("src/two/*.txt matches no file", self.output)
 
-    def test_from_forces_that_stage_and_every_later_one(self):
+    def test_from_forces_that_stage_and_the_stages_that_need_it(self):
         self.assertEqual(self.chain(), 0, self.output)
         self.assertEqual(self.chain("--from", "two"), 0, self.output)
-        self.assertRan(["two", "three", "four"])
+        self.assertRan(["two", "three"])
+        self.assertEqual(self.chain("--from", "one"), 0, self.output)
+        self.assertRan(ALL)
         self.assertEqual(self.chain(), 0, self.output)
         self.assertRan([])
 
-    def test_until_stops_after_that_stage(self):
+    def test_until_runs_that_stage_and_its_needs_alone(self):
         self.assertEqual(self.chain("--until", "two"), 0, self.output)
         self.assertRan(["one", "two"])
         self.assertFalse(self.stamp("three").exists())
+        self.assertFalse(self.stamp("four").exists())
         self.assertEqual(self.chain(), 0, self.output)
         self.assertRan(["three", "four"])
+
+    def test_from_outside_until_fails(self):
+        self.assertEqual(self.chain("--from", "four", "--until", "three"), 2, self.output)
+        self.assertIn("--from four is no stage that --until three needs", self.output)
+        self.assertRan([])
 
     def test_thread_count_is_part_of_the_key_and_cpu_list_is_not(self):
         self.assertEqual(self.chain(), 0, self.output)
         self.assertEqual(self.chain("--set", "CPUS=4-5"), 0, self.output)
         self.assertRan([])
         self.assertEqual(self.chain("--set", "THREADS=3"), 0, self.output)
-        self.assertRan(["three", "four"])
+        self.assertRan(["three"])
         self.assertIn("threads 3 cpus 0-1", (self.root / "out" / "three.txt").read_text())
 
     def test_unknown_variable_fails(self):
@@ -233,7 +250,15 @@ class ChainTest(unittest.TestCase):
         self.assertEqual(lines["one"], "skip (up to date)")
         self.assertEqual(lines["two"], "would run (input changed: src/two/a.txt)")
         self.assertEqual(lines["three"], "would run (after two)")
-        self.assertEqual(lines["four"], "would run (after two)")
+        self.assertEqual(lines["four"], "skip (up to date)")
+
+    def test_stages_of_different_branches_run_side_by_side(self):
+        # two waits for four's mark and four for two's: they finish only if both run at once
+        table = TABLE.replace('${FAIL} && ', 'touch two.mark && for i in $(seq 100); do [ -e four.mark ] && break; sleep 0.1; done && [ -e four.mark ] && ')
+        table = table.replace('command = "cat out/one.txt src/four.txt', 'command = "touch four.mark && for i in $(seq 100); do [ -e two.mark ] && break; sleep 0.1; done && [ -e two.mark ] && cat out/one.txt src/four.txt')
+        self.write_table(table)
+        self.assertEqual(self.chain(), 0, self.output)
+        self.assertRan(ALL)
 
     def test_stamp_holds_key_and_output_hashes(self):
         self.assertEqual(self.chain(), 0, self.output)

@@ -47,7 +47,7 @@ The tools this project needs are on the machine: the `signoff` command (the proj
 | `make slice-redo-STAGE`, `make top-redo-STAGE` | one stage again (for example `cts`, `grt`) from the saved database of the stage before |
 | `make slice-eco`, `make top-eco` | a timing ECO on a routed level in a folder of its own (`build/aft_slice_eco`), on sign-off's parasitics when `ECO_SPEF_DIR` names them: tie removal, clock-leaf splits, long-net splits judged on every pin, the top's port-register moves, named clock buffers fed one level higher (`ECO_CLOCK_LIFT`), buffers at named pins (`ECO_PIN_BUFFERS`), hold buffers off paths short of setup, the top's grid again, repair, routing of the changed nets, then its final report and GDS |
 | `make slice-vt`, `make top-vt` | on a routed level's ECO result and sign-off's parasitics of it (`VT_SPEF_DIR`): drivers of pins over a slew limit and cells of setup paths under 15 ps go to LVT, a cell of each hold path under the margin to RVT where its setup slack allows, no wire touched; then its final report and GDS |
-| `make signoff` | both levels from a clean checkout as the chain of stages in `flow/chain.toml` (`scripts/chain/chain.py`): each level's base flow, sign-off's extraction, one ECO and one threshold-voltage stage with generic settings, the slice's views, then `scripts/signoff.sh` (the sign-off command on each level and the project's own checks below). A stage runs again only when the content of its inputs changed, and so does every stage after it; `CHAIN_ARGS=--dry-run` says which would run and why. Named settings that the recorded databases needed (clock buffers, removed hold buffers, resized drivers, cells named to LVT) are not in the chain; they are in the run records. The chain has not run whole: its first run from a clean clone (commit cc09cb3) took the slice's base flow to GDS and sign-off's extraction, and a second call skipped every finished stage by its stamp |
+| `make signoff` | both levels from a clean checkout as the chain of stages in `flow/chain.toml` (`scripts/chain/chain.py`): each level's base flow, sign-off's extraction, one ECO and one threshold-voltage stage with generic settings, the slice's views, then `scripts/signoff.sh` (the sign-off command on each level and the project's own checks below; `scripts/signoff.sh slice` and `top` run one part, and the top's part gives the verdict on both). Two branches run side by side on cores of their own: the slice's ECO, threshold-voltage stage, views and sign-off, and the top's base flow on the base slice's views (the slice's LEF stays the same through its ECO and threshold-voltage stage, which the top's extraction stage compares), its ECO and threshold-voltage stage on the final slice's views. A stage runs again only when the content of its inputs changed, and so does every stage that needs it; `CHAIN_ARGS=--dry-run` says which would run and why. Named settings that the recorded databases needed (clock buffers, removed hold buffers, resized drivers, cells named to LVT) are not in the chain; they are in the run records. The chain has not run whole: its first run from a clean clone (commit cc09cb3) took the slice's base flow to GDS and sign-off's extraction, and a second call skipped every finished stage by its stamp |
 
 ## Own checks
 
