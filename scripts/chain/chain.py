@@ -308,13 +308,36 @@ def chain(stages, root, state, first=None, last=None, dry_run=False, poll=0.5):
     records = {}        # settled stages: stamp of a skipped stage, record of one that ran
     ran = set()         # stages run (or, in a dry run, that would run) in this call
     pending = list(stages)
-    running = {}        # stage name: (stage, process, start, key, inputs)
+    running = {}        # stage name: (stage, process, start, key, inputs, lock)
+    waiting = set()     # stages that another chain is running
     failed = False
+
+    # A stage is judged and run under a lock of its own, so that two chains in
+    # one checkout (say, --until top-finish, then the whole chain) never run
+    # the same stage: the second waits for the first and then reads its stamp.
+    def take_lock(stage):
+        if dry_run:
+            return None
+        (state / "locks").mkdir(parents=True, exist_ok=True)
+        lock = open(state / "locks" / f"{stage.name}.lock", "w")
+        try:
+            fcntl.flock(lock, fcntl.LOCK_EX | fcntl.LOCK_NB)
+        except BlockingIOError:
+            lock.close()
+            return False
+        return lock
 
     def settle_ready():
         for stage in list(pending):
             if not all(need in records or (dry_run and need in ran) for need in stage.needs):
                 continue
+            lock = take_lock(stage)
+            if lock is False:
+                if stage.name not in waiting:
+                    print(f"{stage.name.ljust(width)}  waiting (another chain runs it)", flush=True)
+                    waiting.add(stage.name)
+                continue
+            waiting.discard(stage.name)
             pending.remove(stage)
             stamp_path = state / "stamps" / f"{stage.name}.json"
             log_path = state / "logs" / f"{stage.name}.log"
@@ -343,6 +366,8 @@ def chain(stages, root, state, first=None, last=None, dry_run=False, poll=0.5):
             if reason is None:
                 print(f"{label}  skip (up to date)", flush=True)
                 records[stage.name] = stamp
+                if lock:
+                    lock.close()
                 continue
             ran.add(stage.name)
             if dry_run:
@@ -354,7 +379,7 @@ def chain(stages, root, state, first=None, last=None, dry_run=False, poll=0.5):
             print(f"{label}  running ({reason}), log {shown(log_path, root)}", flush=True)
             stamp_path.unlink(missing_ok=True)
             process = start_command(stage, root, log_path)
-            running[stage.name] = (stage, process, time.monotonic(), key, inputs)
+            running[stage.name] = (stage, process, time.monotonic(), key, inputs, lock)
 
     def finish(stage, code, start, key, inputs):
         label = stage.name.ljust(width)
@@ -383,15 +408,16 @@ def chain(stages, root, state, first=None, last=None, dry_run=False, poll=0.5):
 
     # After a failure nothing new starts; stages already running finish and keep their stamps
     settle_ready()
-    while running:
+    while running or (waiting and not failed):
         time.sleep(poll)
-        for name, (stage, process, start, key, inputs) in list(running.items()):
+        for name, (stage, process, start, key, inputs, lock) in list(running.items()):
             code = process.poll()
             if code is None:
                 continue
             del running[name]
             if not finish(stage, code, start, key, inputs):
                 failed = True
+            lock.close()
         if not failed:
             settle_ready()
     if failed:
@@ -428,14 +454,8 @@ def main():
         if arguments.dry_run:
             return chain(stages, root, state, arguments.first, arguments.last, dry_run=True)
 
-        # One chain at a time in a checkout
         state.mkdir(parents=True, exist_ok=True)
-        with open(state / "lock", "w") as lock:
-            try:
-                fcntl.flock(lock, fcntl.LOCK_EX | fcntl.LOCK_NB)
-            except BlockingIOError:
-                raise ChainError(f"another chain holds {shown(state / 'lock', root)}")
-            return chain(stages, root, state, arguments.first, arguments.last)
+        return chain(stages, root, state, arguments.first, arguments.last)
     except ChainError as error:
         print(f"chain: {error}", file=sys.stderr)
         return 2

@@ -6,6 +6,7 @@ import os
 import subprocess
 import sys
 import tempfile
+import time
 import unittest
 from pathlib import Path
 
@@ -259,6 +260,25 @@ class ChainTest(unittest.TestCase):
         self.write_table(table)
         self.assertEqual(self.chain(), 0, self.output)
         self.assertRan(ALL)
+
+    def test_two_chains_never_run_one_stage_twice(self):
+        # The first chain runs one slowly; the second, started meanwhile, waits
+        # for it, reads its stamp and runs the rest
+        self.write_table(TABLE.replace('command = "mkdir -p out && cat src/one.txt',
+                                       'command = "sleep 3 && mkdir -p out && cat src/one.txt'))
+        first = subprocess.Popen(
+            [sys.executable, str(DRIVER), "--root", str(self.root), "--table", str(self.root / "chain.toml"),
+             "--until", "one"], stdout=subprocess.PIPE, stderr=subprocess.STDOUT, text=True)
+        for _ in range(100):
+            if (self.root / "build" / "chain" / "logs" / "one.log").exists():
+                break
+            time.sleep(0.05)
+        ran = self.root / "ran.txt"
+        self.assertEqual(subprocess.run(
+            [sys.executable, str(DRIVER), "--root", str(self.root), "--table", str(self.root / "chain.toml")],
+            capture_output=True, text=True, timeout=60).returncode, 0)
+        self.assertEqual(first.wait(timeout=60), 0, first.stdout.read())
+        self.assertEqual(sorted(ran.read_text().split()), sorted(ALL))
 
     def test_stamp_holds_key_and_output_hashes(self):
         self.assertEqual(self.chain(), 0, self.output)
