@@ -1,0 +1,76 @@
+make signoff from a clean clone: the slice's ECO and threshold-voltage stage
+==========================================================================
+
+Chain 2 goes on from chain 1 in the same clone (``/var/cache/babol-aft/chain``), brought to later commits; the stamps of chain 1 held every stage up to sign-off's extraction of the base slice (``slice-rc``), and each call skipped those stages by them.
+
+Two branches side by side
+-------------------------
+
+The chain ran its stages one after another, so the top's base flow waited for the slice's ECO, threshold-voltage stage and views, and the whole chain came to about nine hours. From commit 678d9a2 a stage starts as soon as the stages that it needs are done, and the table has two branches on cores of their own: the slice's ECO, threshold-voltage stage, views and sign-off on cores 0 to 7, and the top's base flow on cores 8 to 11 on the base slice's views (``slice-base-views``), which the top's extraction compares with the final slice's LEF before the top's ECO and threshold-voltage stage time against the final views. ``scripts/signoff.sh`` runs a slice part and a top part; the top's part gives the verdict on both. From commit 45b61d4 each stage runs under a lock of its own, so that a second chain in the same clone waits for a stage that another chain runs and then reads its stamp. Unit tests of both (two stages that finish only if they run at the same time; two chains that never run one stage twice) fail on the driver before each change.
+
+The chain's own lines, in order (two calls: ``--until top-finish`` from 12:24, the whole chain from 12:29)::
+
+  slice-base-views  done in 0:04:30
+  top-synth         done in 0:01:59
+  top-floorplan     done in 0:01:17
+  top-place         done in 0:31:22
+  top-cts           done in 0:10:02
+  top-route         waiting (another chain runs it)
+  slice-eco         done in 2:59:45
+  slice-eco-rc      done in 0:08:48
+  slice-vt          done in 0:09:34
+
+The slice's ECO: DRT-1231 on flops it had not touched
+-----------------------------------------------------
+
+The ECO (``SLICE_ECO_CLOCK_SPLIT='50 0 10 BUFx4f_ASAP7_75t_L'``, a free site beside each new or resized cell) read the extraction as sign-off did and repaired on its placement estimates::
+
+  [INFO FLW-0971] before, slow: setup -65.6 ps, hold 17.7 ps
+  [INFO FLW-0975] Clock leaves over 50.0: 125; split 124, with 514 new buffers.
+  [INFO FLW-0977] Nets with a pin over 300.0: 26; split 26, with 84 new buffers.
+  [INFO RSZ-0032] Inserted 49 hold buffers.
+  [INFO FLW-0971] repair, slow: setup 5.0 ps, hold 25.8 ps
+  [INFO FLW-0971] repair, fast: setup 219.9 ps, hold 8.0 ps
+  [INFO FLW-0972] 791 new or resized cells, 1296 nets touched, 627 wires removed.
+
+Its detailed route stopped in the second pass, 55 minutes into the stage, on a flop that no edit had moved or resized, and a second run of the same stage stopped at the same point (the run repeats exactly at eight threads)::
+
+  [ERROR DRT-1231] Pin u_history/u_write_buffer/gen_slot\[23\].slot_data\[11\]$_DFF_P_/SE does not have access point
+
+Pin access itself found an access point for every pin (a separate ``pin_access`` run on the ECO's global route: ``#stdCellPinNoAp = 0`` of 236,068 pins), and no new cell abuts the flop, so the router loses the access within its passes. The note on closing gives the way out (take those nets' wires off and route again). The ECO now saves its database after global routing (``6_0_eco_grt.odb``), and ``flow/eco_retry.mk`` (commit 6d17d52), where the route stops with DRT-1231, takes the wires off every signal net on the failing pin's cell and routes again from that database, without a second repair, up to three times. ``flow.mk`` is unchanged, so that the stages with no ECO keep their keys. The chain's ECO stages call it.
+
+The first try stopped at the same pass on a second flop of the same buffer, ``gen_slot\[20\].slot_data\[4\]$_DFF_P_/SI``; the second, with the nets of both flops rerouted (``FLW-1037 2 pins without access point: 8 nets on their cells, 3 wires removed``), routed with no marker (8,327, 604, 418, 12, 0). Each try took about 35 minutes, of which 12 are pin access (twice) and global routing.
+
+OpenRCX's figures after the route::
+
+  [INFO FLW-0971] after, slow: setup -64.9 ps, hold -23.2 ps
+  [INFO FLW-0971] after, fast: setup 233.7 ps, hold -49.2 ps
+
+The worst setup ends at ``u_history/push_entry[21]`` (-64.9 ps), the worst hold at scan inputs of the port records (``gen_record[59].record_last[3]/SI``, -49.2 ps at FF), and 52 pins read over 320 ps of slew at SS, the worst on a new slew-split buffer's input (445 ps). The repair's placement estimate for the nets of the 514 new clock buffers and 84 slew buffers, routed only afterwards, was short: hold passed at +8.0 ps at FF before the route.
+
+The threshold-voltage stage
+---------------------------
+
+On sign-off's extraction of the ECO (``slice-eco-rc``), whose figures it read the same as OpenRCX's::
+
+  [INFO FLW-0997] Slew: 87 pins over 300 ps, 14 of 18 drivers to LVT.
+  [INFO FLW-0991] setup, slow: setup 10.6 ps hold -23.2 ps
+  [INFO FLW-0993] Hold pass 3: 7 paths under 3 ps, 0 cells to RVT, 7 with no LVT cell over 30 ps of setup slack.
+  [INFO FLW-0991] hold, slow: setup 10.6 ps hold 7.8 ps
+  [INFO FLW-0991] hold, typical: setup 156.1 ps hold -20.9 ps
+  [INFO FLW-0991] hold, fast: setup 222.3 ps hold -38.6 ps
+  [INFO FLW-0994] 699 cells swapped to LVT for setup, 67 to RVT for hold.
+
+Setup at SS closes (+10.6 ps); hold at FF stays 38.6 ps short at ``gen_record[59].record_last[3]/SI``, where no cell on the path can go to RVT, and 28 pins stay over 320 ps at SS in its own timing (up to 369 ps, at a slew-split buffer's input). A threshold-voltage swap moves no wire and adds no buffer, so neither miss is its to mend: the chain needs a second ECO round on the first one's extraction (hold buffers and slew repair on routed parasitics), as the recorded slice took ECOs 3 to 8.
+
+===================  ========================  ========================  ========================
+figure               chain 1 (base)            chain 2 ECO (OpenRCX)     chain 2 vt (own timing)
+===================  ========================  ========================  ========================
+setup at SS          -65.6 ps (253 endpoints)  -64.9 ps                  +10.6 ps
+hold at FF           passes                    -49.2 ps                  -38.6 ps
+hold at TT           passes                    not read                  -20.9 ps
+pins over 320 ps     57 at SS                  52 at SS                  28 at SS
+DRC markers          0                         0                         0 (no wire moved)
+===================  ========================  ========================  ========================
+
+``aft_slice_chain2.png`` is the flow's final image of the threshold-voltage stage's database (``build/aft_slice_vt`` in the clone), reduced as the other pictures are.
