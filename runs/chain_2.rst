@@ -1,5 +1,5 @@
 make signoff from a clean clone: the slice's ECO and threshold-voltage stage
-==========================================================================
+============================================================================
 
 Chain 2 goes on from chain 1 in the same clone (``/var/cache/babol-aft/chain``), brought to later commits; the stamps of chain 1 held every stage up to sign-off's extraction of the base slice (``slice-rc``), and each call skipped those stages by them.
 
@@ -19,6 +19,8 @@ The chain's own lines, in order (two calls: ``--until top-finish`` from 12:24, t
   slice-eco         done in 2:59:45
   slice-eco-rc      done in 0:08:48
   slice-vt          done in 0:09:34
+  slice-views       done in 0:04:19
+  signoff-slice     done in 0:40:09
 
 The slice's ECO: DRT-1231 on flops it had not touched
 -----------------------------------------------------
@@ -72,5 +74,32 @@ hold at TT           passes                    not read                  -20.9 p
 pins over 320 ps     57 at SS                  52 at SS                  28 at SS
 DRC markers          0                         0                         0 (no wire moved)
 ===================  ========================  ========================  ========================
+
+Sign-off on the slice
+---------------------
+
+The chain's ``signoff-slice`` stage (commit 678d9a2's table: the first round's threshold-voltage database, ``build/aft_slice_vt`` in the clone; whole sign-off run at eight jobs on cores 0 to 7, then the slice's own checks)::
+
+  FAIL  electrical   11 of 13 items passed, 494 s
+        fail slew/func/SS: 28 pins over; worst slewsplit_530881/A 0.3694 ns (at most 0.32), u_port_records/slewsplit_6930945/A 0.3662 ns (at most 0.32)
+  FAIL  slack        32 of 36 items passed, 502 s
+        fail hold/func/TT: -0.02092 ns (at least 0), u_port_records/gen_record[59].record_base[1]$_DFF_P_/QN to u_port_records/gen_record[59].record_last[3]$_DFF_P_/SI; 2 of 16903 endpoints miss, by 0.02572 ns in all
+        fail hold/func/FF: -0.038553 ns (at least 0), u_port_records/gen_record[59].record_base[1]$_DFF_P_/QN to u_port_records/gen_record[59].record_last[3]$_DFF_P_/SI; 6 of 16903 endpoints miss, by 0.08344 ns in all
+  FAIL  record       17 of 19 items passed, 0 s
+        fail hold_slack_ns: -0.038553, recorded as 0.008023 (within 0.025)
+        fail wire_length_um: 6.6213e+05, recorded as 6.7756e+05 (within 1.36e+04)
+  SIGNOFF FAIL aft_slice (not signed off): 24 passed; failed: slack, electrical, record; not applicable: lock, frozen, antenna, rebuilt, levels, goals, faults
+
+The shift mode reads the same two misses. Every other check passes, among them setup (+10.6 ps at SS), the clocks (clock slew 45.2 ps at TT, port skew 43.2 ps), routing, DRC, LVS, IR (0.43%) and power (56.6 mW). ``record`` compares the run with the recorded slice (vt 4), which the chain does not rebuild: its figures differ as the databases do. The slice's own checks in the same stage pass (scan shift through the 4 chains, the four-state run, no SLVT in the synthesis netlist or the routed database, the floorplan); the stage's verdict is the sign-off command's, so ``scripts/signoff.sh slice`` exits 1.
+
+The top's branch
+----------------
+
+The top's base flow on the base slice's views reached detailed routing: ``top-place`` 31 min, ``top-cts`` 10 min, and in ``top-route`` the flow's repair after global routing took 1 h 48 min (``Took 6496 seconds: repair_timing``) on four threads, chasing setup that the flow's own mode reads on the scan inputs at the functional period (-379 ps at ``u_slice0/scan_in[3]``, 20.4 ns in all; sign-off times those paths in the shift mode at 10 ns). Its detailed route read 17,188 markers after the first pass and was still in the second at 16:38; the stage ends with the session and starts again in the next one, having no stamp. The top's ECO, threshold-voltage stage and sign-off have not run.
+
+Next
+----
+
+A second slice ECO round on the first round's threshold-voltage database and extraction (hold and slew repair on routed parasitics, no clock split, no port buffer), with a second threshold-voltage stage, is in the table from commit a35661a and has not run; the views, the slice's sign-off and the top's later stages now take its database. The top's global-route repair in the flow's mode spends most of the top's base flow on the scan inputs that sign-off times in the shift mode.
 
 ``aft_slice_chain2.png`` is the flow's final image of the threshold-voltage stage's database (``build/aft_slice_vt`` in the clone), reduced as the other pictures are.

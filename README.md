@@ -10,7 +10,7 @@ The atomic flow tracker sits beside the scheduler of a server processor's hardwa
 
 **aft_top** is top route 4's vt 5 (`build/aft_top_r4_eco3_vt`): top route 4 from synthesis to GDS, then ECO 1 (a buffer of its own for each configuration SRAM's clock pin, a clock buffer moved to its leaves, long nets split, setup and hold repaired), ECO 2 (lane 0's late clock leaf fed from a nearer buffer, five hold buffers off scan inputs), the threshold-voltage stage vt 4, ECO 3 (three LVT drivers resized for slew) and vt 5, which took nine of the core reset's repair buffers to LVT for flat timing. Each ran on sign-off's parasitics of the database before it (`make top-eco`, `make top-vt`; settings in the run record "aft_top route 4"). Its whole sign-off run against slice vt 4's views (commit 5c66854, recorded) reads SIGNOFF PASS with 29 checks passed: size (39,730 cells), DRC (on the deck's 266 of the die's 1,326 windows), LVS, IR (1.33% on VDD, 1.46% on VSS), setup (+16.1 ps at SS), hold (+10.9 ps at SS, +14.0 ps at FF), slew, port skew (52.7 ps on core_clk, 47.1 ps on mesh_clk, at SS), power (245.1 mW on the workload at TT), coverage, mutants and gate-level simulation among them. `runs/aft_top_r4_eco3.png` and `runs/aft_slice_eco8.png` show the final layouts (the threshold-voltage stages move no wire). `signoff/pending` is empty.
 
-`make signoff` now builds both levels from a clean checkout as a chain of stages with one generic ECO and one threshold-voltage stage a level (below). It has not yet run whole: its first run from a clean clone (chain 1, run record "make signoff from a clean clone") took the slice's base flow to GDS with no router marker, where sign-off's timing checks read -65.6 ps of setup at SS and passing hold, and stopped there. The signed-off databases above came from the recorded sequence of stages, whose named settings are in the run records.
+`make signoff` now builds both levels from a clean checkout as a chain of stages with generic settings (below): two ECO rounds, each with a threshold-voltage stage, on the slice, one of each on the top. It has not yet run whole. Its first run from a clean clone (chain 1, run record "make signoff from a clean clone") took the slice's base flow to GDS with no router marker, where sign-off's timing checks read -65.6 ps of setup at SS and passing hold. Chain 2 (run record "make signoff from a clean clone: the slice's ECO and threshold-voltage stage") ran the slice's first ECO round, whose detailed route stopped twice with DRT-1231 on flops it had not touched and routed on the second retry, and its threshold-voltage stage; the whole sign-off run on that database failed on hold (-38.6 ps at FF, -20.9 ps at TT, on the port records' scan inputs), on 28 pins over the slew limit at SS and on the record of the signed-off slice, and passed the other 24 checks, setup (+10.6 ps at SS) among them. The second slice ECO round, for those misses, has not run, and the top's branch of chain 2 ended in its base flow's detailed route. The signed-off databases above came from the recorded sequence of stages, whose named settings are in the run records.
 
 ## Targets and results
 
@@ -47,7 +47,7 @@ The tools this project needs are on the machine: the `signoff` command (the proj
 | `make slice-redo-STAGE`, `make top-redo-STAGE` | one stage again (for example `cts`, `grt`) from the saved database of the stage before |
 | `make slice-eco`, `make top-eco` | a timing ECO on a routed level in a folder of its own (`build/aft_slice_eco`), on sign-off's parasitics when `ECO_SPEF_DIR` names them: tie removal, clock-leaf splits, long-net splits judged on every pin, the top's port-register moves, named clock buffers fed one level higher (`ECO_CLOCK_LIFT`), buffers at named pins (`ECO_PIN_BUFFERS`), hold buffers off paths short of setup, the top's grid again, repair, routing of the changed nets, then its final report and GDS |
 | `make slice-vt`, `make top-vt` | on a routed level's ECO result and sign-off's parasitics of it (`VT_SPEF_DIR`): drivers of pins over a slew limit and cells of setup paths under 15 ps go to LVT, a cell of each hold path under the margin to RVT where its setup slack allows, no wire touched; then its final report and GDS |
-| `make signoff` | both levels from a clean checkout as the chain of stages in `flow/chain.toml` (`scripts/chain/chain.py`): each level's base flow, sign-off's extraction, one ECO and one threshold-voltage stage with generic settings, the slice's views, then `scripts/signoff.sh` (the sign-off command on each level and the project's own checks below; `scripts/signoff.sh slice` and `top` run one part, and the top's part gives the verdict on both). Two branches run side by side on cores of their own: the slice's ECO, threshold-voltage stage, views and sign-off, and the top's base flow on the base slice's views (the slice's LEF stays the same through its ECO and threshold-voltage stage, which the top's extraction stage compares), its ECO and threshold-voltage stage on the final slice's views. A stage runs again only when the content of its inputs changed, and so does every stage that needs it; `CHAIN_ARGS=--dry-run` says which would run and why. Named settings that the recorded databases needed (clock buffers, removed hold buffers, resized drivers, cells named to LVT) are not in the chain; they are in the run records. The chain has not run whole: its first run from a clean clone (commit cc09cb3) took the slice's base flow to GDS and sign-off's extraction, and a second call skipped every finished stage by its stamp |
+| `make signoff` | both levels from a clean checkout as the chain of stages in `flow/chain.toml` (`scripts/chain/chain.py`): each level's base flow, sign-off's extraction, ECO rounds and threshold-voltage stages with generic settings (two rounds on the slice, one on the top), the slice's views, then `scripts/signoff.sh` (the sign-off command on each level and the project's own checks below; `scripts/signoff.sh slice` and `top` run one part, and the top's part gives the verdict on both). Two branches run side by side on cores of their own: the slice's ECO, threshold-voltage stage, views and sign-off, and the top's base flow on the base slice's views (the slice's LEF stays the same through its ECO and threshold-voltage stage, which the top's extraction stage compares), its ECO and threshold-voltage stage on the final slice's views. A stage runs again only when the content of its inputs changed, and so does every stage that needs it; `CHAIN_ARGS=--dry-run` says which would run and why. Named settings that the recorded databases needed (clock buffers, removed hold buffers, resized drivers, cells named to LVT) are not in the chain; they are in the run records. An ECO whose detailed route stops with DRT-1231 (a pin without access point) routes again from its saved global route without the wires on the failing pin's cell (`flow/eco_retry.mk`, up to three times). Each stage runs under a lock of its own, so a second chain in the same checkout waits for a stage that another runs. The chain has not run whole: chain 1 (commit cc09cb3) took the slice's base flow to GDS and sign-off's extraction, and a second call skipped every finished stage by its stamp; chain 2 (commit 6d17d52) ran the slice's first ECO round, threshold-voltage stage, views and sign-off (SIGNOFF FAIL: hold, slew, record) |
 
 ## Own checks
 
