@@ -78,7 +78,7 @@ DRC markers          0                         0                         0 (no w
 Sign-off on the slice
 ---------------------
 
-The chain's ``signoff-slice`` stage (commit 678d9a2's table: the first round's threshold-voltage database, ``build/aft_slice_vt`` in the clone; whole sign-off run at eight jobs on cores 0 to 7, then the slice's own checks)::
+The chain's ``signoff-slice`` stage (commit 6d17d52's table: the first round's threshold-voltage database, ``build/aft_slice_vt`` in the clone; whole sign-off run at eight jobs on cores 0 to 7, then the slice's own checks)::
 
   FAIL  electrical   11 of 13 items passed, 494 s
         fail slew/func/SS: 28 pins over; worst slewsplit_530881/A 0.3694 ns (at most 0.32), u_port_records/slewsplit_6930945/A 0.3662 ns (at most 0.32)
