@@ -95,11 +95,11 @@ The shift mode reads the same two misses. Every other check passes, among them s
 The top's branch
 ----------------
 
-The top's base flow on the base slice's views reached detailed routing: ``top-place`` 31 min, ``top-cts`` 10 min, and in ``top-route`` the flow's repair after global routing took 1 h 48 min (``Took 6496 seconds: repair_timing``) on four threads, chasing setup that the flow's own mode reads on the scan inputs at the functional period (-379 ps at ``u_slice0/scan_in[3]``, 20.4 ns in all; sign-off times those paths in the shift mode at 10 ns). Its detailed route read 17,188 markers after the first pass and was still in the second at 16:38; the stage ends with the session and starts again in the next one, having no stamp. The top's ECO, threshold-voltage stage and sign-off have not run.
+The top's base flow on the base slice's views reached detailed routing: ``top-place`` 31 min, ``top-cts`` 10 min, and in ``top-route`` the flow's repair after global routing took 1 h 48 min (``Took 6496 seconds: repair_timing``) on four threads, chasing setup on the scan inputs at the functional period (-379 ps at ``u_slice0/scan_in[3]``, 20.4 ns in all). Sign-off's functional mode times the same paths: the slice view's setup arcs on ``scan_in`` and the scan flops' SI setup do not depend on ``scan_en``, so its case analysis leaves them in. The route's global-route database read in a session of its own with the functional constraints (SS, global-route parasitics, read after the stage was stopped) gives +31.3 ps from ``scan_in[3]`` to ``u_slice0`` and -9.3 ps from ``scan_in[19]`` to ``u_mesh_fifo/flit_data_q[35]/SI``. The repair's time is the flow's cost of closing them, not a mismatch of modes as this record first said. Its detailed route read 17,188 markers after the first pass and was still in the second at 16:38; the stage ends with the session and starts again in the next one, having no stamp. The top's ECO, threshold-voltage stage and sign-off have not run.
 
 Next
 ----
 
-A second slice ECO round on the first round's threshold-voltage database and extraction (hold and slew repair on routed parasitics, no clock split, no port buffer), with a second threshold-voltage stage, is in the table from commit a35661a and has not run; the views, the slice's sign-off and the top's later stages now take its database. The top's global-route repair in the flow's mode spends most of the top's base flow on the scan inputs that sign-off times in the shift mode.
+A second slice ECO round on the first round's threshold-voltage database and extraction (hold and slew repair on routed parasitics, no clock split, no port buffer), with a second threshold-voltage stage, is in the table from commit a35661a and has not run; the views, the slice's sign-off and the top's later stages now take its database. The top's global-route repair spends most of the top's base flow on the scan inputs at the functional period, which sign-off's functional mode times as well.
 
 ``aft_slice_chain2.png`` is the flow's final image of the threshold-voltage stage's database (``build/aft_slice_vt`` in the clone), reduced as the other pictures are.
