@@ -66,4 +66,4 @@ The top's branch
 
 ``top-route`` started again from its beginning (chain 2's had no stamp). Its repair after global routing took 6,570 s on four threads (``Took 6570 seconds: repair_timing``), as in chain 2, and its detailed route read 17,188 and then 2,773 markers after its first two passes, the same figures as chain 2's (the stage repeats exactly at four threads).
 
-The detailed route read 1,978, 98, 11, 10 and 10 markers in its next passes and was still running when these records were written. Commit 86355d6 split the top's route into two stages (global route with its repair, then detailed route), so that a stopped detailed route would keep the repair's 1 h 50 min; the commit after b5f1fec reverts it, because a split changes the stage's command, and a stamp that this run may still write under the one-stage table would not be taken. The split is left for the next time the top's route has to run again anyway.
+The detailed route read 1,978, 98, 11, 10, 10 and then 0 markers in its next passes (529,416 vias), and the stage was done in 5:41:22 with its stamp; ``top-finish`` (fill and GDS) was running when these records were written. Commit 86355d6 split the top's route into two stages (global route with its repair, then detailed route), so that a stopped detailed route would keep the repair's 1 h 50 min; the commit after b5f1fec reverts it, because a split changes the stage's command, and the stamp that this run wrote under the one-stage table would not be taken. The split is left for the next time the top's route has to run again anyway.
