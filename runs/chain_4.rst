@@ -9,7 +9,12 @@ The chain's own lines (one call, ``make signoff``, at 23:37)::
   top-rc            done in 0:05:03
   top-eco           done in 4:24:35
   top-eco-rc        done in 0:06:55
-  top-vt            running (no stamp), log build/chain/logs/top-vt.log
+  top-vt            done in 0:11:51
+  signoff           running (no stamp), log build/chain/logs/signoff.log
+
+and a second call at 04:55 under the table of commit b869889, which adds the top's second ECO round (below), with ``CHAIN_ARGS="--until top-vt2"``, beside the first::
+
+  top-eco2          running (no stamp), log build/chain/logs/top-eco2.log
 
 The top's ECO
 -------------
@@ -96,3 +101,13 @@ A dry run of the same settings (``ECO_DRY_RUN=1``, three threads on cores 12 to 
   [INFO FLW-0972] 51 new or resized cells, 102 nets touched, 58 wires removed.
 
 The earlier clock at ``scan_out[19]``'s register took setup on ``scan_in[19]`` to -25.3 ps, and the hold-buffer removal took two of that input's hold buffers off (``hold26562``, ``hold24586``), which closed it.
+
+State when this record was written
+----------------------------------
+
+The chain's final ``signoff`` stage (the first call, under the table of commit 3f11ded) was running on the first round's database (``build/aft_top_vt``) on cores 0 to 11, and ``top-eco2`` (the second call) on cores 8 to 11 with four threads. The final stage's whole run of the top will show the checks that the timing checks above leave out (DRC, LVS, IR, power, the project's flat timing, scan shift) on the first round; its electrical and clocks checks are expected to fail as above. Its stamp belongs to the old table's command and will not be taken by the new one, which judges ``build/aft_top_vt2``. ``aft_top_chain4.png`` is the flow's final image of the ECO's database (``build/aft_top_eco`` in the clone).
+
+Still weak:
+
+- ``flow/eco_retry.mk`` takes one pin per DRT-1231 retry although the log names every pin that stopped the route; with two pins the ECO lost a try of about 25 minutes.
+- The second round's names (``wire24529``, the slew-split buffers, the crossbar inverters) belong to this chain's tree and netlist; another seed or another slice view would give other names, as route 4's did.
