@@ -105,7 +105,16 @@ The earlier clock at ``scan_out[19]``'s register took setup on ``scan_in[19]`` t
 State when this record was written
 ----------------------------------
 
-The chain's final ``signoff`` stage (the first call, under the table of commit 3f11ded) was running on the first round's database (``build/aft_top_vt``) on cores 0 to 11, and ``top-eco2`` (the second call) on cores 8 to 11 with four threads. The final stage's whole run of the top will show the checks that the timing checks above leave out (DRC, LVS, IR, power, the project's flat timing, scan shift) on the first round; its electrical and clocks checks are expected to fail as above. Its stamp belongs to the old table's command and will not be taken by the new one, which judges ``build/aft_top_vt2``. ``aft_top_chain4.png`` is the flow's final image of the ECO's database (``build/aft_top_eco`` in the clone).
+The chain's final ``signoff`` stage (the first call, under the table of commit 3f11ded) was running on the first round's database (``build/aft_top_vt``) on cores 0 to 11, and ``top-eco2`` (the second call) on cores 8 to 11 with four threads; ``top-eco2`` had repaired as its dry run did (``repair, slow: setup 16.0 ps``, ``repair, fast: hold 15.0 ps``, 51 cells) and was routing.
+
+The whole run of the top in the final stage (``signoff run signoff/aft_top.toml -j 8`` against the slice's second threshold-voltage stage) had, 41 minutes in, passed size, placement, structure, design, crossings, grid, equiv, parasitics, slack, corners, bench, macros, routing, coverage, gate-level simulation, power, exceptions, constrained, sdc, mutants, IR, LVS and rtl, and failed the two checks that the probe above predicted, now on the threshold-voltage database::
+
+  FAIL  electrical   7 of 13 items passed, 478 s
+        fail slew/func/SS: 7 pins over; worst slewsplit_94228685/A 0.521 ns (at most 0.32), slewsplit_65728400/A 0.434 ns (at most 0.32)
+  FAIL  clocks       13 of 16 items passed, 1524 s
+        fail port_skew/func/SS/mesh_clk: 0.07659 ns (at most 0.05), scan_out[19]$_DFF_P_/CLK at 0.3912, mean 0.3147; 1 of 46 port registers over
+
+The swap to LVT took the slew misses at SS from 16 pins to 7, the figure that the probe of the threshold-voltage database read (521 ps worst). DRC was still running, and the project's own checks of the stage (scan shift, SLVT listings, pin order, floorplan, flat timing, IR sum) had not started. Its stamp belongs to the old table's command and will not be taken by the new one, which judges ``build/aft_top_vt2``. ``aft_top_chain4.png`` is the flow's final image of the ECO's database (``build/aft_top_eco`` in the clone).
 
 Still weak:
 
