@@ -120,3 +120,17 @@ Still weak:
 
 - ``flow/eco_retry.mk`` takes one pin per DRT-1231 retry although the log names every pin that stopped the route; with two pins the ECO lost a try of about 25 minutes.
 - The second round's names (``wire24529``, the slew-split buffers, the crossbar inverters) belong to this chain's tree and netlist; another seed or another slice view would give other names, as route 4's did.
+
+The final stage's whole run of the top, finished
+------------------------------------------------
+
+The whole run of the top finished at 06:13 (DRC alone 5,352 s, on the deck's 266 of the die's 1,326 windows)::
+
+  PASS  drc          3 of 3 items passed, 5352 s
+  FAIL  levels       0 of 1 items passed, 0 s
+        fail aft_slice: build/signoff/aft_slice/report.json says FAIL
+  PASS  record       20 of 20 items passed, 0 s
+  figures: ... synth_cells=43256 ... wire_length_um=5.2577e+05 power_mw=245.34 period_ns=1.25 setup_slack_ns=0.016033 hold_slack_ns=0.010465 ...
+  SIGNOFF FAIL aft_top (not signed off): 26 passed; failed: clocks, electrical, levels; not applicable: lock, frozen, antenna, rebuilt, faults
+
+Setup +16.0 ps at SS, hold +10.5 ps, power 245.3 mW. ``levels`` fails because the slice's run in the same folder (chain 3's ``signoff-slice``) failed on its ``record`` against the recorded slice vt 4; ``record`` of the top passes within its margins against the recorded top vt 5. The project's own checks in the stage: scan shift through every chain passes (313 s), no SLVT instance in the synthesized netlist or the routed database, the north pin order (240 bits) and the floorplan pass. Flat timing was running when this part was written.
