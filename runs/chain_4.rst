@@ -124,7 +124,7 @@ Still weak:
 The final stage's whole run of the top, finished
 ------------------------------------------------
 
-The whole run of the top finished at 06:13 (DRC alone 5,352 s, on the deck's 266 of the die's 1,326 windows)::
+The whole run of the top finished at 06:02 (DRC alone 5,352 s, on the deck's 266 of the die's 1,326 windows)::
 
   PASS  drc          3 of 3 items passed, 5352 s
   FAIL  levels       0 of 1 items passed, 0 s
