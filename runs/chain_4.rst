@@ -133,4 +133,12 @@ The whole run of the top finished at 06:02 (DRC alone 5,352 s, on the deck's 266
   figures: ... synth_cells=43256 ... wire_length_um=5.2577e+05 power_mw=245.34 period_ns=1.25 setup_slack_ns=0.016033 hold_slack_ns=0.010465 ...
   SIGNOFF FAIL aft_top (not signed off): 26 passed; failed: clocks, electrical, levels; not applicable: lock, frozen, antenna, rebuilt, faults
 
-Setup +16.0 ps at SS, hold +10.5 ps, power 245.3 mW. ``levels`` fails because the slice's run in the same folder (chain 3's ``signoff-slice``) failed on its ``record`` against the recorded slice vt 4; ``record`` of the top passes within its margins against the recorded top vt 5. The project's own checks in the stage: scan shift through every chain passes (313 s), no SLVT instance in the synthesized netlist or the routed database, the north pin order (240 bits) and the floorplan pass. Flat timing was running when this part was written.
+Setup +16.0 ps at SS, hold +10.5 ps, power 245.3 mW. ``levels`` fails because the slice's run in the same folder (chain 3's ``signoff-slice``) failed on its ``record`` against the recorded slice vt 4; ``record`` of the top passes within its margins against the recorded top vt 5. The project's own checks in the stage: scan shift through every chain passes (313 s), no SLVT instance in the synthesized netlist or the routed database, the north pin order (240 bits) and the floorplan pass. Flat timing of the two levels' databases and sign-off extractions passes (``scripts/flat_timing/flat_timing.py``, 06:08 to 06:43), with no LVT named by hand, where route 4 vt 4 had needed vt 5's nine reset buffers::
+
+  mode   corner  setup WNS        TNS   hold WNS        TNS  cross setup  cross hold  seconds
+  func   SS           11.2        0.0       23.5        0.0         11.2        31.0      421
+  shift  SS          581.8        0.0       23.5        0.0       3268.1        31.0      358
+  func   FF          168.7        0.0        6.9        0.0        230.4         7.6      455
+  shift  FF          793.1        0.0        6.9        0.0       3372.3         7.6      452
+
+The IR sum of the slice's and the top's runs: 1.762% on VDD and 1.815% on VSS, against 3%. The stage failed (``chain: signoff failed with exit 1``) on the top's and the slice's sign-off steps alone; it has no stamp, and the new table's stage judges ``build/aft_top_vt2``.

@@ -10,7 +10,7 @@ The atomic flow tracker sits beside the scheduler of a server processor's hardwa
 
 **aft_top** is top route 4's vt 5 (`build/aft_top_r4_eco3_vt`): top route 4 from synthesis to GDS, then ECO 1 (a buffer of its own for each configuration SRAM's clock pin, a clock buffer moved to its leaves, long nets split, setup and hold repaired), ECO 2 (lane 0's late clock leaf fed from a nearer buffer, five hold buffers off scan inputs), the threshold-voltage stage vt 4, ECO 3 (three LVT drivers resized for slew) and vt 5, which took nine of the core reset's repair buffers to LVT for flat timing. Each ran on sign-off's parasitics of the database before it (`make top-eco`, `make top-vt`; settings in the run record "aft_top route 4"). Its whole sign-off run against slice vt 4's views (commit 5c66854, recorded) reads SIGNOFF PASS with 29 checks passed: size (39,730 cells), DRC (on the deck's 266 of the die's 1,326 windows), LVS, IR (1.33% on VDD, 1.46% on VSS), setup (+16.1 ps at SS), hold (+10.9 ps at SS, +14.0 ps at FF), slew, port skew (52.7 ps on core_clk, 47.1 ps on mesh_clk, at SS), power (245.1 mW on the workload at TT), coverage, mutants and gate-level simulation among them. `runs/aft_top_r4_eco3.png` and `runs/aft_slice_eco8.png` show the final layouts (the threshold-voltage stages move no wire). `signoff/pending` is empty.
 
-`make signoff` now builds both levels from a clean checkout as a chain of stages with generic settings (below): two ECO rounds, each with a threshold-voltage stage, on each level. It has not yet run whole. Its first run from a clean clone (chain 1, run record "make signoff from a clean clone") took the slice's base flow to GDS with no router marker, where sign-off's timing checks read -65.6 ps of setup at SS and passing hold. Chain 2 (run record "make signoff from a clean clone: the slice's ECO and threshold-voltage stage") ran the slice's first ECO round, whose detailed route stopped twice with DRT-1231 on flops it had not touched and routed on the second retry, and its threshold-voltage stage; the whole sign-off run on that database failed on hold (-38.6 ps at FF, -20.9 ps at TT, on the port records' scan inputs), on 28 pins over the slew limit at SS and on the record of the signed-off slice, and passed the other 24 checks, setup (+10.6 ps at SS) among them. Chain 3 (run record "make signoff from a clean clone: the slice's second ECO round") ran the second slice ECO round and its threshold-voltage stage: its first try left 3 pins over the slew limit at SS behind a weak driver that the round's slew split kept, and with that inverter resized by name (commit feee297) the slice's whole sign-off run in the chain fails only `record` (wire length 2.3% below the recorded slice vt 4's), with 26 checks passing, setup +14.1 ps at SS and hold +6.2 ps at FF among them. The record is to be renewed from the chain once its top passes as well. The top's branch routed its base flow with no router marker (`top-route`, 5 h 41 min on four threads, 1 h 50 min of it the repair after global routing). Chain 4 (run record "make signoff from a clean clone: the top's ECO and threshold-voltage stage") ran the top's first ECO round (routed with no marker after two DRT-1231 retries) and its threshold-voltage stage: sign-off's timing checks on the ECO pass setup (+9.8 ps at SS) and hold (+10.5 ps at FF) and fail on 16 pins over the slew limit at SS (565 ps worst, on the scan enable's and test_mode's trunks along the south edge and on crossbar inverters that drive the slices' pins) and on the mesh clock's port skew (76.6 ps at `scan_out[19]`, at most 50). The chain's final sign-off stage on the first round's threshold-voltage database read SIGNOFF FAIL with 26 checks passed (DRC, LVS, IR, slack with setup +16.0 ps at SS and hold +10.5 ps, power 245.3 mW, record among them) and three failed: electrical (7 slew pins at SS after the swap to LVT), clocks (the same port skew) and levels (the chain's slice run fails its record); the project's scan shift, SLVT, pin-order and floorplan checks passed, and flat timing was running when these records were written. A second top ECO round with those fixes by name (commit b869889) was routing; it has no result yet. The signed-off databases above came from the recorded sequence of stages, whose named settings are in the run records.
+`make signoff` now builds both levels from a clean checkout as a chain of stages with generic settings (below): two ECO rounds, each with a threshold-voltage stage, on each level. It has not yet run whole. Its first run from a clean clone (chain 1, run record "make signoff from a clean clone") took the slice's base flow to GDS with no router marker, where sign-off's timing checks read -65.6 ps of setup at SS and passing hold. Chain 2 (run record "make signoff from a clean clone: the slice's ECO and threshold-voltage stage") ran the slice's first ECO round, whose detailed route stopped twice with DRT-1231 on flops it had not touched and routed on the second retry, and its threshold-voltage stage; the whole sign-off run on that database failed on hold (-38.6 ps at FF, -20.9 ps at TT, on the port records' scan inputs), on 28 pins over the slew limit at SS and on the record of the signed-off slice, and passed the other 24 checks, setup (+10.6 ps at SS) among them. Chain 3 (run record "make signoff from a clean clone: the slice's second ECO round") ran the second slice ECO round and its threshold-voltage stage: its first try left 3 pins over the slew limit at SS behind a weak driver that the round's slew split kept, and with that inverter resized by name (commit feee297) the slice's whole sign-off run in the chain fails only `record` (wire length 2.3% below the recorded slice vt 4's), with 26 checks passing, setup +14.1 ps at SS and hold +6.2 ps at FF among them. The record is to be renewed from the chain once its top passes as well. The top's branch routed its base flow with no router marker (`top-route`, 5 h 41 min on four threads, 1 h 50 min of it the repair after global routing). Chain 4 (run record "make signoff from a clean clone: the top's ECO and threshold-voltage stage") ran the top's first ECO round (routed with no marker after two DRT-1231 retries) and its threshold-voltage stage: sign-off's timing checks on the ECO pass setup (+9.8 ps at SS) and hold (+10.5 ps at FF) and fail on 16 pins over the slew limit at SS (565 ps worst, on the scan enable's and test_mode's trunks along the south edge and on crossbar inverters that drive the slices' pins) and on the mesh clock's port skew (76.6 ps at `scan_out[19]`, at most 50). The chain's final sign-off stage on the first round's threshold-voltage database read SIGNOFF FAIL with 26 checks passed (DRC, LVS, IR, slack with setup +16.0 ps at SS and hold +10.5 ps, power 245.3 mW, record among them) and three failed: electrical (7 slew pins at SS after the swap to LVT), clocks (the same port skew) and levels (the chain's slice run fails its record); the project's scan shift, SLVT, pin-order and floorplan checks passed, flat timing of the chain's two levels passes (setup +11.2 ps at SS, hold +6.9 ps at FF, no LVT named by hand) and so does the IR sum (1.82% worst). A second top ECO round with those fixes by name (commit b869889) was routing; it has no result yet. The signed-off databases above came from the recorded sequence of stages, whose named settings are in the run records.
 
 ## Targets and results
 
