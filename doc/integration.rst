@@ -137,5 +137,5 @@ The current RTL is not signed off. These limits and open items stand:
 
 * The decrement pool of each slice holds 29 entries since commit b1bcbef. Before it held 26, and with every waiting decrement on one bank it could overflow and lose a completion's credit report. The signed-off databases (slice vt 4 and the top's route 4 vt 5) have the 26-entry pool, so a chip that integrates their views carries that fault. They read SIGNOFF PASS at both levels, and flat timing of the pair passes (setup +14.4 ps at SS, hold +8.0 ps at FF).
 * The signed-off slice is at 51.4% utilization against the 54% target, about 1,000 um2 of core a slice more than the target needs. The slice of 117.342 x 181.98 um is sized for 54%.
-* The current RTL is laid out by ``make signoff``, whose stages and state are in the README. No layout of it has been signed off yet: the slice's latest misses setup by 92.3 ps at SS and the slew limit at 38 pins, and the top has not been through its ECO rounds.
+* The current RTL is laid out by ``make signoff``, whose stages and state are in the README. No layout of it has been signed off yet: chain 7's slice (vt 2) passes every check of its whole sign-off run but the record, which is renewed with both levels, and the top has not been through its ECO rounds.
 * No abstract or Liberty view of the top is written (see "Delivered views").

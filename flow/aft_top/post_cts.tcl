@@ -132,6 +132,20 @@ foreach inst [$block getInsts] {
     }
     estimate_parasitics -placement
   }
+  # The wire from the tree's driver to the pin is the hook's: no later repair
+  # may buffer it. Chain 7's global-route repair put a BUFx24 on it ahead of
+  # these buffers and took back part of their delay.
+  set nets [list [$driver getNet]]
+  foreach buf_name $chain {
+    foreach t [[$block findInst $buf_name] getITerms] {
+      if { [$t isOutputSignal] } {
+        lappend nets [$t getNet]
+      }
+    }
+  }
+  foreach net $nets {
+    $net setDoNotTouch 1
+  }
   incr added $count
   utl::info FLW 1049 "$name/clk: $count $buffer from its driver to the pin, port registers at\
     [format %.1f $before] to [format %.1f $now] ps, the top's registers at [format %.1f $target] ps."
