@@ -91,23 +91,21 @@ set_output_delay {*}$mesh_outside -max $flit_credit_output [get_ports mesh_flit_
 set_output_delay {*}$mesh_outside -min 0 [get_ports mesh_flit_credit]
 
 # Scan chains
-# Chains 0 to 18 are on core_clk and chain 19 on mesh_clk. In every mode scan_in gets 55%
-# of its clock's period outside the block and scan_out 60%, 5% less than a slice's ports.
-# Chains 0 to 15 pass from these ports to the slices' own scan ports through the top's
-# wire and one buffer, and the slices' budgets (60% and 65% outside) leave those nothing.
+# Chains 0 to 18 are on core_clk and chain 19 on mesh_clk. In every mode scan_in gets 60%
+# of its clock's period outside the block and scan_out 65%.
 set core_scan_in [get_ports {scan_in[*]}]
 set core_scan_out [get_ports {scan_out[*]}]
 set mesh_scan_in [get_ports {scan_in[19]}]
 set mesh_scan_out [get_ports {scan_out[19]}]
 set core_scan_in [delete_from_list $core_scan_in $mesh_scan_in]
 set core_scan_out [delete_from_list $core_scan_out $mesh_scan_out]
-set_input_delay {*}$core_outside -max [expr {0.55 * $core_period}] $core_scan_in
+set_input_delay {*}$core_outside -max [expr {0.60 * $core_period}] $core_scan_in
 set_input_delay {*}$core_outside -min 0 $core_scan_in
-set_output_delay {*}$core_outside -max [expr {0.60 * $core_period}] $core_scan_out
+set_output_delay {*}$core_outside -max [expr {0.65 * $core_period}] $core_scan_out
 set_output_delay {*}$core_outside -min 0 $core_scan_out
-set_input_delay {*}$mesh_outside -max [expr {0.55 * $mesh_period}] $mesh_scan_in
+set_input_delay {*}$mesh_outside -max [expr {0.60 * $mesh_period}] $mesh_scan_in
 set_input_delay {*}$mesh_outside -min 0 $mesh_scan_in
-set_output_delay {*}$mesh_outside -max [expr {0.60 * $mesh_period}] $mesh_scan_out
+set_output_delay {*}$mesh_outside -max [expr {0.65 * $mesh_period}] $mesh_scan_out
 set_output_delay {*}$mesh_outside -min 0 $mesh_scan_out
 
 # Test controls

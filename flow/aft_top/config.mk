@@ -107,6 +107,9 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export TNS_END_PERCENT        = 20
 export PRE_CTS_TCL            = $(AFT_FLOW)/scripts/pre_cts.tcl
 export POST_CTS_TCL           = $(AFT_FLOW)/aft_top/post_cts.tcl
+# The slices' port registers clock this much (ps) after the top's registers
+# (post_cts.tcl)
+export SLICE_CLOCK_LAG        = 30
 export CTS_BUF_LIST           = BUFx12_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx4_ASAP7_75t_L
 
 # Final netlist

@@ -77,8 +77,21 @@ proc register_mean_arrival { clock } {
   return [expr { $sum / $count }]
 }
 
+# SLICE_CLOCK_LAG (ps): the slices' port registers clock that much after the
+# top's. The slices' scan inputs come from the top's ports through the top's
+# wire and one buffer, and both levels give those ports 60% of the period
+# outside (sign-off's bar), so the feed-through has no share of the period
+# but what a later capture gives it: chain 7's base top missed setup there
+# by 27.7 ps at SS, a path that no repair at the top can shorten. A later
+# slice clock also gives hold to the paths out of the slices (-2.5 ps at FF
+# there) and takes setup from them and hold from the paths into them, which
+# the top's repair mends with buffers and sizes.
+set lag 0.0
+if { [env_var_exists_and_non_empty SLICE_CLOCK_LAG] } {
+  set lag $::env(SLICE_CLOCK_LAG)
+}
 set internal [slice_port_latency]
-set target [register_mean_arrival core_clk]
+set target [expr { [register_mean_arrival core_clk] + $lag }]
 set buffer [lindex $::env(CTS_BUF_LIST) 0]
 set added 0
 foreach inst [$block getInsts] {
@@ -148,7 +161,8 @@ foreach inst [$block getInsts] {
   }
   incr added $count
   utl::info FLW 1049 "$name/clk: $count $buffer from its driver to the pin, port registers at\
-    [format %.1f $before] to [format %.1f $now] ps, the top's registers at [format %.1f $target] ps."
+    [format %.1f $before] to [format %.1f $now] ps, the top's registers at [format %.1f [expr { $target - $lag }]]\
+    ps, aimed [format %.1f $lag] ps after them."
 }
 utl::info FLW 1050 "Slice clock pins: $added buffers."
 
