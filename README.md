@@ -52,7 +52,7 @@ The tools this project needs are on the machine: the `signoff` command (the proj
 | `make slice-redo-STAGE`, `make top-redo-STAGE` | one stage again (for example `cts`, `grt`) from the saved database of the stage before |
 | `make slice-eco`, `make top-eco` | a timing ECO on a routed level in a folder of its own (`build/aft_slice_eco`), on sign-off's parasitics when `ECO_SPEF_DIR` names them: tie removal, clock-leaf splits, long-net splits judged on every pin, the top's port-register moves, named clock buffers fed one level higher (`ECO_CLOCK_LIFT`), buffers at named pins (`ECO_PIN_BUFFERS`), hold buffers off paths short of setup, the top's grid again, repair, routing of the changed nets, then its final report and GDS |
 | `make slice-vt`, `make top-vt` | on a routed level's ECO result and sign-off's parasitics of it (`VT_SPEF_DIR`): drivers of pins over a slew limit and cells of setup paths under 15 ps go to LVT, a cell of each hold path under the margin to RVT where its setup slack allows, no wire touched; then its final report and GDS |
-| `make signoff` | both levels from a clean checkout as the chain of stages in `flow/chain.toml` (`scripts/chain/chain.py`): each level's base flow and sign-off's extraction; for the slice a threshold-voltage stage on its base, one ECO round (hold and slew repair, no splits) and a second threshold-voltage stage; for the top two ECO rounds with generic settings, each followed by a threshold-voltage stage; the slice's views, then `scripts/signoff.sh` (the sign-off command on each level and the project's own checks below; `scripts/signoff.sh slice` and `top` run one part, and the top's part gives the verdict on both). Two branches run side by side on cores of their own: the slice's stages after its base flow, its views and sign-off, and the top's base flow on the base slice's views (the slice's LEF stays the same through its ECOs, which the top's extraction stage compares), then its ECO rounds on the final slice's views. The top's global route with its repair and its detailed route are separate stages, so that a stopped detailed route keeps the repair. A stage runs again only when the content of its inputs changed, and so does every stage that needs it; `CHAIN_ARGS=--dry-run` says which would run and why. An ECO whose detailed route stops with DRT-1231 (a pin without access point) routes again from its saved global route without the wires on the cells of every failing pin (`flow/eco_retry.mk`, up to three times). Each stage runs under a lock of its own, so a second chain in the same checkout waits for a stage that another runs. The state of its runs is given above. |
+| `make signoff` | both levels from a clean checkout as the chain of stages in `flow/chain.toml` (`scripts/chain/chain.py`): each level's base flow and sign-off's extraction; for the slice a threshold-voltage stage on its base, one ECO round (hold and slew repair, no splits) and a second threshold-voltage stage; for the top one ECO round and a threshold-voltage stage; the slice's views, then `scripts/signoff.sh` (the sign-off command on each level and the project's own checks below; `scripts/signoff.sh slice` and `top` run one part, and the top's part gives the verdict on both). Two branches run side by side on cores of their own: the slice's stages after its base flow, its views and sign-off, and the top's base flow on the base slice's views (the slice's LEF stays the same through its ECOs, which the top's extraction stage compares), then its ECO rounds on the final slice's views. The top's global route with its repair and its detailed route are separate stages, so that a stopped detailed route keeps the repair. A stage runs again only when the content of its inputs changed, and so does every stage that needs it; `CHAIN_ARGS=--dry-run` says which would run and why. An ECO whose detailed route stops with DRT-1231 (a pin without access point) routes again from its saved global route without the wires on the cells of every failing pin (`flow/eco_retry.mk`, up to three times). Each stage runs under a lock of its own, so a second chain in the same checkout waits for a stage that another runs. The state of its runs is given above. |
 
 ## Own checks
 
