@@ -106,7 +106,7 @@ ports                                           clock       outside the block  i
 
 Every port is registered inside the block at the north edge, and ``sched_req*_ready`` comes from a register. No combinational path runs from an input pin to an output pin.
 
-The whole sign-off run of the top of record reads the spread of clock arrivals at the port registers, 52.7 ps on ``core_clk`` and 47.1 ps on ``mesh_clk`` at SS (limits 62.5 and 50 ps), but the runs of record do not give the top's insertion delay itself. Inside a slice of the current RTL (chain 7's slice vt 2, not signed off) the clock reaches the registers 397 ps after the slice's ``clk`` pin at SS, 292 ps at TT and 233 ps at FF (sign-off's mean arrival), and its port registers 291 to 391 ps after it at SS on chain 6's slice vt 2, the range that the slice's Liberty views give as the clock pin's tree paths.
+The whole sign-off run of the top of record reads the spread of clock arrivals at the port registers, 52.7 ps on ``core_clk`` and 47.1 ps on ``mesh_clk`` at SS (limits 62.5 and 50 ps), but the runs of record do not give the top's insertion delay itself. Inside a slice of the current RTL (chain 7's and chain 8's slice vt 2, the same database, not signed off with a top) the clock reaches the registers 397 ps after the slice's ``clk`` pin at SS, 292 ps at TT and 233 ps at FF (sign-off's mean arrival), and its port registers 291 to 391 ps after it at SS on chain 6's slice vt 2, the range that the slice's Liberty views give as the clock pin's tree paths. The top puts buffers on each slice's clock wire after its tree so that the slice's port registers clock about 30 ps after the top's registers; on chain 8's base top the slices' clock pins see the clock 423 to 448 ps after ``core_clk`` at SS (a probe on sign-off's extraction).
 
 Scan
 ----
@@ -137,5 +137,5 @@ The current RTL is not signed off. These limits and open items stand:
 
 * The decrement pool of each slice holds 29 entries since commit b1bcbef. Before it held 26, and with every waiting decrement on one bank it could overflow and lose a completion's credit report. The signed-off databases (slice vt 4 and the top's route 4 vt 5) have the 26-entry pool, so a chip that integrates their views carries that fault. They read SIGNOFF PASS at both levels, and flat timing of the pair passes (setup +14.4 ps at SS, hold +8.0 ps at FF).
 * The signed-off slice is at 51.4% utilization against the 54% target, about 1,000 um2 of core a slice more than the target needs. The slice of 117.342 x 181.98 um is sized for 54%.
-* The current RTL is laid out by ``make signoff``, whose stages and state are in the README. No layout of it has been signed off yet: chain 7's slice (vt 2) passes every check of its whole sign-off run but the record, which is renewed with both levels, and the top has not been through its ECO rounds.
+* The current RTL is laid out by ``make signoff``, whose stages and state are in the README. No layout of it has been signed off yet: chain 8's slice (vt 2) passes every check of its whole sign-off run but the record, which is renewed with both levels, and chain 8's top after its ECO round and threshold-voltage stage misses hold at FF by 2.6 ps on three paths from the slices' ``room_out`` into the crossbar by the stage's own reading (see the README for its whole sign-off run).
 * No abstract or Liberty view of the top is written (see "Delivered views").

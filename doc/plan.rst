@@ -171,7 +171,7 @@ Clocks, resets and the crossing
 
 ``core_clk`` enters at the middle of the south edge, and its tree feeds the four slice clock pins along the south margin and, up the middle channel, the strip. ``mesh_clk`` enters at the east end of the north edge and clocks only the write side of the crossing, a small tree beside its pin. Register groups that load rarely (a port record, a queue's count, a FIFO row, queue entries) are clocked through ``aft_clock_gate``, whose test enable is ``scan_en``.
 
-Both levels count their port budgets from the mean clock arrival at their own registers, so a slice's port registers must clock with the top's registers. The tree builder does not see to that: it balances the top's registers against the mean of its macro tree, where the sixteen gated groups of the queue counts (2,048 registers) outweigh the four slice pins, and on chain 6's routed top the slices' port registers clocked about 170 ps before the top's. After the top's tree, each slice's clock pin therefore gets root buffers in series until its port registers clock within half a buffer of the top's registers. The slice's timing views give the earliest and latest clock arrival at its port registers as the clock pin's tree paths (``min_clock_tree_path``, ``max_clock_tree_path``), and the top reads their mid-point.
+Both levels count their port budgets from the mean clock arrival at their own registers, so a slice's port registers must clock with the top's registers. The tree builder does not see to that: it balances the top's registers against the mean of its macro tree, where the sixteen gated groups of the queue counts (2,048 registers) outweigh the four slice pins, and on chain 6's routed top the slices' port registers clocked about 170 ps before the top's. After the top's tree, each slice's clock pin therefore gets root buffers in series until its port registers clock within half a buffer of 30 ps after the top's registers (``SLICE_CLOCK_LAG``). The slice's timing views give the earliest and latest clock arrival at its port registers as the clock pin's tree paths (``min_clock_tree_path``, ``max_clock_tree_path``), and the top reads their mid-point. The 30 ps are for the slices' scan inputs: they come from the top's ports through the top's wire and one buffer, both levels give those ports 60% of the period outside (the sign-off bar for ports without a budget of their own), and only a later capture gives the feed-through a share of the period. Chain 7's base top, aligned without the lag, missed setup there by 27.7 ps at SS; chain 8's, with it, passes setup and hold at every corner before its ECO (run record "make signoff from a clean machine: the slices' clock 30 ps late at the top, one top ECO round"). The paths out of the slices give up that setup and gain that hold, and the top's repairs mend them.
 
 Registers are reset synchronously, except the two flops of each reset synchronizer, because no ASAP7 scan flop has an asynchronous reset. The top has three ``aft_reset_sync``: the core reset in the core domain, the mesh reset in the mesh domain, and a core-domain copy of the mesh reset that clears the FIFO's core side. The top's core logic takes the synchronized core reset directly, and each slice registers it once more at its ``rst_n`` input.
 
