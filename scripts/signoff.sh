@@ -15,6 +15,9 @@ case "$part" in
 esac
 
 cores=${SIGNOFF_CORES:-4}
+# SIGNOFF_ARGS: more arguments of the sign-off command, such as --record
+# after a change that moves the recorded figures (CI can't record)
+read -r -a extra <<< "${SIGNOFF_ARGS:-}"
 logs=build/signoff_logs
 mkdir -p "$logs"
 
@@ -47,7 +50,7 @@ step() {
 if [ "$part" != top ]; then
   # shellcheck disable=SC2086
   clear $SLICE_STEPS
-  step signoff-slice signoff run signoff/aft_slice.toml -j "$cores" -D work="$slice_work"
+  step signoff-slice signoff run signoff/aft_slice.toml -j "$cores" -D work="$slice_work" "${extra[@]}"
   step scan-slice python3 scripts/scan/scan_shift.py aft_slice "$slice/6_final.odb"
   step xcheck python3 scripts/xcheck/xcheck.py
   step slvt-slice-synth python3 scripts/check_slvt.py "$slice/1_2_yosys.v"
@@ -58,7 +61,7 @@ fi
 if [ "$part" != slice ]; then
   # shellcheck disable=SC2086
   clear $TOP_STEPS
-  step signoff-top signoff run signoff/aft_top.toml -j "$cores" -D work="$top_work" -D slice="$slice_work"
+  step signoff-top signoff run signoff/aft_top.toml -j "$cores" -D work="$top_work" -D slice="$slice_work" "${extra[@]}"
   step scan-top python3 scripts/scan/scan_shift.py aft_top "$top/6_final.odb" "$slice/6_final.odb"
   step slvt-top-synth python3 scripts/check_slvt.py "$top/1_2_yosys.v"
   step slvt-top-routed python3 scripts/check_slvt.py "$top/6_final.odb"
