@@ -23,7 +23,7 @@ technology set-up script   builds the RVT and LVT kit from the installed platfor
 
 No abstract or Liberty view of the top itself is written, and no Makefile target gathers the views in one place.
 
-The views of record come from the signed-off databases, slice vt 4 and the top's route 4 vt 5, which the recorded sequence of stages builds at commit 97c9687. They hold the decrement pool before its repair (26 entries, see "Known limits and open items") and slices of 117.342 x 190.62 um. The current RTL and the slices of 117.342 x 181.98 um are built by ``make signoff``, which has not finished a run. The top's outline and pins are the same in both.
+The views of record come from the signed-off databases of the current RTL, slice vt 2 (``build/aft_slice_vt2``) and the top's vt 2 (``build/aft_top_vt2``), which ``make signoff`` builds (run record "make signoff: the top's second ECO round, both levels recorded"): slices of 117.342 x 181.98 um with the 29-entry decrement pool, in the top's outline of 508.302 x 254.07 um with its pins.
 
 The memory macros have typical Liberty views only, derated by 10% at every corner. The Liberty views of the block, and any timing that the chip closes against them, are therefore estimates.
 
@@ -106,7 +106,7 @@ ports                                           clock       outside the block  i
 
 Every port is registered inside the block at the north edge, and ``sched_req*_ready`` comes from a register. No combinational path runs from an input pin to an output pin.
 
-The whole sign-off run of the top of record reads the spread of clock arrivals at the port registers, 52.7 ps on ``core_clk`` and 47.1 ps on ``mesh_clk`` at SS (limits 62.5 and 50 ps), but the runs of record do not give the top's insertion delay itself. Inside a slice of the current RTL (chain 7's and chain 8's slice vt 2, the same database, not signed off with a top) the clock reaches the registers 397 ps after the slice's ``clk`` pin at SS, 292 ps at TT and 233 ps at FF (sign-off's mean arrival), and its port registers 291 to 391 ps after it at SS on chain 6's slice vt 2, the range that the slice's Liberty views give as the clock pin's tree paths. The top puts buffers on each slice's clock wire after its tree so that the slice's port registers clock about 30 ps after the top's registers; on chain 8's base top the slices' clock pins see the clock 423 to 448 ps after ``core_clk`` at SS (a probe on sign-off's extraction).
+The whole sign-off run of the top of record (top vt 2 against slice vt 2's views) reads the mean clock arrival at the top's registers 764.3 ps after ``core_clk`` at SS, 571.2 ps at TT and 462.7 ps at FF, and 314.6, 248.1 and 209.6 ps after ``mesh_clk``; the spread of arrivals at the port registers is 37.4 ps at most (limits 62.5 ps on ``core_clk`` and 50 ps on ``mesh_clk``), and the clock slew at the registers 48.9 ps at TT. Inside a slice the clock reaches the registers 397 ps after the slice's ``clk`` pin at SS, 292 ps at TT and 233 ps at FF (sign-off's mean arrival in the slice's whole run), and its port registers 291 to 391 ps after it at SS on chain 6's slice vt 2, the range that the slice's Liberty views give as the clock pin's tree paths. The top puts buffers on each slice's clock wire after its tree so that the slice's port registers clock about 30 ps after the top's registers; on chain 8's base top the slices' clock pins see the clock 423 to 448 ps after ``core_clk`` at SS (a probe on sign-off's extraction; not measured again after the top's ECO rounds, which leave the slices' clock wires alone).
 
 Scan
 ----
@@ -133,9 +133,8 @@ The block uses RVT and LVT cells only, and no SLVT cell appears in any of its vi
 Known limits and open items
 ---------------------------
 
-The current RTL is not signed off. These limits and open items stand:
+Both levels of the current RTL are signed off (SIGNOFF PASS on slice vt 2 and on top vt 2 against its views). These limits and open items stand:
 
-* The decrement pool of each slice holds 29 entries since commit b1bcbef. Before it held 26, and with every waiting decrement on one bank it could overflow and lose a completion's credit report. The signed-off databases (slice vt 4 and the top's route 4 vt 5) have the 26-entry pool, so a chip that integrates their views carries that fault. They read SIGNOFF PASS at both levels, and flat timing of the pair passes (setup +14.4 ps at SS, hold +8.0 ps at FF).
-* The signed-off slice is at 51.4% utilization against the 54% target, about 1,000 um2 of core a slice more than the target needs. The slice of 117.342 x 181.98 um is sized for 54%.
-* The current RTL is laid out by ``make signoff``, whose stages and state are in the README. No layout of it has been signed off yet: chain 8's slice (vt 2) passes every check of its whole sign-off run but the record, which is renewed with both levels, and chain 8's top after its ECO round and threshold-voltage stage misses hold at FF by 2.6 ps on three paths from the slices' ``room_out`` into the crossbar by the stage's own reading (see the README for its whole sign-off run).
+* The project's flat timing of the pair (both levels' netlists and parasitics in one session) fails: the scan inputs' feed-through into each slice's ``scan_out[3]`` placeholder flop misses setup at SS in the functional mode by up to 32.2 ps (four paths, TNS -96.5 ps), and ``scan_in[7]`` into ``u_slice1``'s first chain flop misses hold at FF by 0.8 ps in both modes. The slices' views give the same paths +3.5 ps of setup at the top.
+* Databases of record before this one (slice vt 4 and the top's route 4 vt 5) hold the 26-entry decrement pool, which with every waiting decrement on one bank could overflow and lose a completion's credit report; a chip must not integrate their views.
 * No abstract or Liberty view of the top is written (see "Delivered views").

@@ -2,13 +2,13 @@
 
 The atomic flow tracker sits beside the scheduler of a server processor's hardware queue manager. For every atomic event that the scheduler hands to one of the 256 consumer ports, it decides which port owns the event's flow, appends the event to that port's history list, and returns the queue credit when the port completes it. `aft_top` holds four identical hardened slices (`aft_slice`, `u_slice0` to `u_slice3`) and 34 SRAM macros, and is built on ASAP7 with RVT and LVT cells only (no SLVT) for 800 MHz at SS (0.63 V, 100 C).
 
-![aft_top of record (top route 4, ECO 3), with the four slices along the south and the M8 and M9 grid](runs/aft_top_r4_eco3.png)
+![aft_top of record (chain 9, top vt 2), with the four slices along the south and the M8 and M9 grid](runs/aft_top_chain9.png)
 
-**The current RTL is not signed off.** Each slice's decrement pool holds 29 entries since commit b1bcbef, so that one bank's queue can hold all 30 decrements that the completion stop allows for; with 26 it could overflow when every waiting decrement was on one bank, and a completion lost its credit report. The same commit sizes the slice at 117.342 x 181.98 um for 54% utilization. The top keeps its outline of 508.302 x 254.07 um and its pins. Both levels are laid out again by `make signoff`, and no layout of the current RTL has passed sign-off yet. `signoff/pending` lists what stays open.
+**Both levels of the current RTL are signed off.** Each slice's decrement pool holds 29 entries since commit b1bcbef, so that one bank's queue can hold all 30 decrements that the completion stop allows for; with 26 it could overflow when every waiting decrement was on one bank, and a completion lost its credit report. The same commit sizes the slice at 117.342 x 181.98 um for 54% utilization; the top keeps its outline of 508.302 x 254.07 um and its pins. `make signoff`'s chain 9 (run record "make signoff: the top's second ECO round, both levels recorded") ends with SIGNOFF PASS on slice vt 2 (27 checks: setup +10.8 ps at SS, hold +8.0 ps at FF, clock slew 59.5 ps at TT, 54.7% utilization) and on top vt 2 against slice vt 2's views (29 checks: setup +3.5 ps at SS, hold +9.7 ps at FF, port skew 37.4 ps, clock slew 48.9 ps at TT), and `runs/signoff.csv` records both. The project's flat timing of the pair fails: the scan inputs' feed-through into the slices' `scan_out[3]` placeholder flops misses setup at SS in the functional mode by 32.2 ps (four paths), and one scan input misses hold at FF by 0.8 ps, where the slices' views give the top a few ps of slack on the same paths. That miss stands in `signoff/pending`; mending it needs the slice laid out again from its placement.
 
-**Layout of the current RTL.** `make signoff`'s chain 8 (run record "make signoff from a clean machine: the slices' clock 30 ps late at the top, one top ECO round") built both levels from an empty `build/`. The slice (base flow, threshold-voltage stage, one ECO round for hold and slews, second threshold-voltage stage) gave the same database as chain 7, and its whole sign-off run (slice vt 2, 54.7% utilization) passes 27 checks: slack (setup +10.8 ps at SS, hold +8.0 ps at FF), clocks (59.5 ps of clock slew at TT against 60), electrical, DRC, LVS, IR (0.37%), power (56.7 mW), equivalence, bench, coverage, gate-level simulation, mutants and the rest; it fails only `record`, which holds slice vt 4 and is renewed with both levels (a run with `--record`, not committed, read SIGNOFF PASS). At the top, the hook after the tree now aims the slices' port registers 30 ps after the top's registers, which gives the scan inputs' feed-through to the slices a share of the period: sign-off's timing checks on the routed base top pass setup (+4.9 ps at SS, chain 7: -27.7 ps) and hold (+2.9 ps at FF). The top's one ECO round (slew split, port-register moves and lifts, a named clock lift for `scan_out[16:18]` and two clock buffers resized) and its threshold-voltage stage end at setup +2.1 ps at SS and hold -2.6 ps at FF on three paths from the slices' `room_out` into the crossbar, by the stage's own reading of sign-off's extraction. Its whole sign-off run (the chain's final stage, against slice vt 2) had not ended when this was written; of the checks that had, hold at FF (-2.6 ps, 3 endpoints), slew (3 pins at SS, worst 424.8 ps behind two long split trunks) and clock slew at TT (74.0 ps on 1 pin) fail, `levels` fails on the slice's record, and every other passes, port skew of both clocks, DRC, LVS, routing, IR, power, gate-level simulation, coverage and mutants among them; record, flat timing, the IR sum and the top's own checks are not known. The top of the current RTL is therefore not signed off, and its misses stand in `signoff/pending`.
+**Layout of the current RTL.** Chain 8 (run record "make signoff from a clean machine: the slices' clock 30 ps late at the top, one top ECO round") built both levels from an empty `build/`: the slice's base flow, threshold-voltage stage, one ECO round for hold and slews and second threshold-voltage stage (slice vt 2); the top's base flow with the slices' port registers clocked 30 ps after the top's registers, one ECO round (slew split, port-register moves and lifts, a named clock lift, two clock buffers resized) and a threshold-voltage stage. That top missed hold at FF by 2.6 ps on three paths, the slew limit on three pins behind two long split trunks and the clock slew limit on one register. Chain 9, on chain 8's databases, gives the top a second ECO round (two repeaters each on the two trunks and on that register's clock, repair on the routed extraction) and a second threshold-voltage stage (top vt 2), then both whole sign-off runs with `--record`.
 
-**Databases of record.** Slice vt 4 (`build/aft_slice_r3_eco8_vt`) and the top's route 4 vt 5 (`build/aft_top_r4_eco3_vt`) read SIGNOFF PASS at both levels (29 checks at the top, 27 at the slice, recorded in `runs/signoff.csv`), and the project's flat timing of the pair passes with +14.4 ps of setup at SS and +8.0 ps of hold at FF. They are of the RTL before the decrement pool's repair and of the slice outline of 117.342 x 190.62 um, where the slice is at 51.4% utilization. They are built by the recorded sequence of stages at commit 97c9687 (`make slice-eco`, `make slice-vt`, `make top-eco` and `make top-vt` with the named settings that the run records "aft_top route 4: the cheaper queue-count update through the flow" and "aft_slice ECO 5 and 6, and the threshold-voltage stage" give). That sequence is not part of the build or CI. The chain's second ECO rounds at that commit named cells of that layout (run records "make signoff from a clean clone: the slice's second ECO round" and "make signoff from a clean clone: the top's ECO and threshold-voltage stage"), which the new layout does not have.
+**Databases of record.** Slice vt 2 (`build/aft_slice_vt2`) and top vt 2 (`build/aft_top_vt2`), both built by `make signoff`. The earlier databases of record, slice vt 4 and the top's route 4 vt 5, of the RTL before the decrement pool's repair and of the slice outline of 117.342 x 190.62 um (51.4% utilization), were built by the recorded sequence of stages at commit 97c9687 (`make slice-eco`, `make slice-vt`, `make top-eco` and `make top-vt` with the named settings that the run records "aft_top route 4: the cheaper queue-count update through the flow" and "aft_slice ECO 5 and 6, and the threshold-voltage stage" give). That sequence is not part of the build or CI. The chain's second ECO rounds at that commit named cells of that layout (run records "make signoff from a clean clone: the slice's second ECO round" and "make signoff from a clean clone: the top's ECO and threshold-voltage stage"), which the new layout does not have.
 
 ## Targets and results
 
@@ -19,18 +19,18 @@ The atomic flow tracker sits beside the scheduler of a server processor's hardwa
 | single-slice requests per cycle | at least 1.0 | 1.0000 | bench `test=single_slice`, commit d4a3b50 |
 | single-slice completions per cycle | at least 1.0 | 1.0000 | bench `test=single_slice`, commit d4a3b50 |
 | decision latency, no contention | at most 9 cycles | 8 | bench `test=workload`, commit d4a3b50 |
-| mutants caught (all, control) | 85%, 70% | top: 93.3% (28 of 30) and 95% (19 of 20, two proved equivalent); slice: 29 of 30 with one equivalent, and 20 of 20 with one equivalent; the survivors are argued below | sign-off's function checks on the top (commit 98eb5f5) and the slice (commit dc99150), RTL and bench |
+| mutants caught (all, control) | 85%, 70% | top: 93.3% (28 of 30) and 95% (19 of 20, two proved equivalent); slice: 96.7% (29 of 30, one equivalent) and 100% (20 of 20, one equivalent); the survivors are argued below | whole sign-off runs of chain 9's slice vt 2 and top vt 2 |
 | line and branch coverage | 90% | top: 97.8% of lines, 95.7% of branches; slice: 100% of lines, 99.4% of branches | sign-off's function checks on the top, commit 98eb5f5 and again at commit 8ce7994 (same figures); whole sign-off runs of chain 7's and chain 8's slice vt 2 |
-| gate-level simulation | every bench run passes | slice: every run passes on chain 7's and chain 8's synthesized and routed netlists (slice vt 2, 24 of 24); top: every run passes on chain 8's top after its threshold-voltage stage (24 of 24); the databases of record passed 24 of 24 at each level on the bench before the one-bank case | whole sign-off runs of chain 7's and chain 8's slice vt 2, of chain 8's top vt, slice vt 4 and route 4 vt 5 |
-| slice timing at SS | 0 | slice of record (vt 4): setup +8.1 ps, hold +8.0 ps at FF; current RTL: chain 8's slice vt 2 passes, setup +10.8 ps at SS, hold +8.0 ps at FF (as chain 7's) | whole sign-off run of slice vt 4 (commit 0919f71); whole sign-off run of chain 8's slice vt 2 |
-| top timing at SS | 0 | top of record (route 4 vt 5) against slice vt 4's views: setup +16.1 ps, hold +10.9 ps at SS and +14.0 ps at FF, port skew 52.7 ps on core_clk (at most 62.5) and 47.1 ps on mesh_clk (at most 50); flat timing of the pair: setup +14.4 ps at SS, hold +8.0 ps at FF; current RTL: chain 8's base top against the final slice's views passes, setup +4.9 ps at SS and hold +2.9 ps at FF (chain 7, without the slices' 30 ps clock lag: setup -27.7 ps); after its ECO round and threshold-voltage stage, setup +2.1 ps at SS and hold -2.6 ps at FF on 3 endpoints by the stage's own reading of sign-off's extraction, a miss | whole sign-off run of route 4 vt 5 (commit 5c66854); `scripts/flat_timing/flat_timing.py` on that pair; sign-off's timing checks alone on chain 8's base top; chain 8's `top-vt` stage |
-| SLVT instances | none | none in either level's synthesized netlist or routed database | `scripts/check_slvt.py` on the databases of record (slice vt 4, route 4 vt 5) and, for the current RTL, on chain 6's synthesized netlists, routed base slice and the top after its clock tree |
-| slice cells (planned 24,000; limit file 48,000) | at most 72,000 synthesized | 63,793 by sign-off's count | whole sign-off run of chain 8's slice vt 2 |
-| top cells (planned 15,000; limit file 30,000) | at most 45,000 synthesized | 39,730 by sign-off's count from commit 445dbf7 (top route 4 and its ECOs); 47,041 before it (route 3 and its ECOs, a miss) | whole sign-off runs of route 4 ECO 3, route 4's threshold-voltage stage on ECO 2 and top route 3's databases |
-| slice utilization | 54% | current outline: 54.7% routed (chain 7's and chain 8's slice vt 2; 54.5% at the base flow); slice of record (vt 4): 51.4%, a miss (`signoff/pending`) | `scripts/check_floorplan.py` on chain 7's and chain 8's databases (band 53% to 55% when routed); sign-off's record of slice vt 4 |
-| top outline | 2:1, channels at most 12 um | 508.302 x 254.07 um (2.001:1), channels 11.83 um, slices on the site grid | `scripts/check_floorplan.py` on top route 3 and on chain 6's top after its clock tree |
+| gate-level simulation | every bench run passes | every run passes on both levels' synthesized and routed netlists (24 of 24 at each level) | whole sign-off runs of chain 9's slice vt 2 and top vt 2 |
+| slice timing at SS | 0 | setup +10.8 ps at SS, hold +8.0 ps at FF, clock slew 59.5 ps at TT (at most 60) | whole sign-off run of chain 9's slice vt 2 |
+| top timing at SS | 0 | against slice vt 2's views: setup +3.5 ps at SS, hold +9.7 ps at FF, port skew 37.4 ps (core_clk at most 62.5, mesh_clk at most 50), clock slew 48.9 ps at TT; flat timing of the pair: setup -32.2 ps at SS (functional mode, four scan feed-through paths, TNS -96.5 ps) and hold -0.8 ps at FF, a miss (`signoff/pending`) | whole sign-off run of chain 9's top vt 2; `scripts/flat_timing/flat_timing.py` on chain 9's pair |
+| SLVT instances | none | none in either level's synthesized netlist or routed database | `scripts/check_slvt.py` on chain 9's slice vt 2 and top vt 2 |
+| slice cells (planned 24,000; limit file 48,000) | at most 72,000 synthesized | 63,793 by sign-off's count | whole sign-off run of chain 9's slice vt 2 |
+| top cells (planned 15,000; limit file 30,000) | at most 45,000 synthesized | 43,256 by sign-off's count | whole sign-off run of chain 9's top vt 2 |
+| slice utilization | 54% | 54.7% routed | `scripts/check_floorplan.py` on chain 9's slice vt 2 (band 53% to 55% when routed); sign-off's figure of the same run |
+| top outline | 2:1, channels at most 12 um | 508.302 x 254.07 um (2.001:1), channels 11.83 um, slices on the site grid | `scripts/check_floorplan.py` on chain 9's top vt 2 |
 | uncertainty, port budgets, derates | as in the limits files | met by the constraints | `signoff run --early`, CI |
-| DRC, LVS, antenna, equivalence | sign-off | all pass at chain 8's and chain 7's slice vt 2 and chain 6's slice vt 2 (DRC on 46 of 228 windows), slice vt 4, slice ECO 8, slice vt 2 and slice route 3; DRC (266 of 1,326 windows), LVS and equivalence pass at route 4 vt 5, route 4 ECO 3, at route 4's threshold-voltage stage on ECO 2 and at top vt 1, top ECO 5 and top ECO 6's and ECO 7's threshold-voltage stages; the kit has no antenna rules | whole sign-off runs of chain 8's, chain 7's and chain 6's slice vt 2, slice vt 4, slice ECO 8 and of the top databases named |
+| DRC, LVS, antenna, equivalence | sign-off | DRC, LVS and equivalence pass at both levels; the kit has no antenna rules | whole sign-off runs of chain 9's slice vt 2 and top vt 2 |
 
 Four mutants of sign-off's sets survive the bench, and none of them changes what the ports of `aft_top` see:
 
@@ -52,7 +52,7 @@ The tools this project needs are on the machine: the `signoff` command (the proj
 | `make slice-redo-STAGE`, `make top-redo-STAGE` | one stage again (for example `cts`, `grt`) from the saved database of the stage before |
 | `make slice-eco`, `make top-eco` | a timing ECO on a routed level in a folder of its own (`build/aft_slice_eco`), on sign-off's parasitics when `ECO_SPEF_DIR` names them: tie removal, clock-leaf splits, long-net splits judged on every pin, the top's port-register moves, named clock buffers fed one level higher (`ECO_CLOCK_LIFT`), buffers at named pins (`ECO_PIN_BUFFERS`), hold buffers off paths short of setup, the top's grid again, repair, routing of the changed nets, then its final report and GDS |
 | `make slice-vt`, `make top-vt` | on a routed level's ECO result and sign-off's parasitics of it (`VT_SPEF_DIR`): drivers of pins over a slew limit and cells of setup paths under 15 ps go to LVT, a cell of each hold path under the margin to RVT where its setup slack allows, no wire touched; then its final report and GDS |
-| `make signoff` | both levels from a clean checkout as the chain of stages in `flow/chain.toml` (`scripts/chain/chain.py`): each level's base flow and sign-off's extraction; for the slice a threshold-voltage stage on its base, one ECO round (hold and slew repair, no splits) and a second threshold-voltage stage; for the top one ECO round and a threshold-voltage stage; the slice's views, then `scripts/signoff.sh` (the sign-off command on each level and the project's own checks below; `scripts/signoff.sh slice` and `top` run one part, and the top's part gives the verdict on both). Two branches run side by side on cores of their own: the slice's stages after its base flow, its views and sign-off, and the top's base flow on the base slice's views (the slice's LEF stays the same through its ECOs, which the top's extraction stage compares), then its ECO rounds on the final slice's views. The top's global route with its repair and its detailed route are separate stages, so that a stopped detailed route keeps the repair. A stage runs again only when the content of its inputs changed, and so does every stage that needs it; `CHAIN_ARGS=--dry-run` says which would run and why. An ECO whose detailed route stops with DRT-1231 (a pin without access point) routes again from its saved global route without the wires on the cells of every failing pin (`flow/eco_retry.mk`, up to three times). Each stage runs under a lock of its own, so a second chain in the same checkout waits for a stage that another runs. The state of its runs is given above. |
+| `make signoff` | both levels from a clean checkout as the chain of stages in `flow/chain.toml` (`scripts/chain/chain.py`): each level's base flow and sign-off's extraction; for the slice a threshold-voltage stage on its base, one ECO round (hold and slew repair, no splits) and a second threshold-voltage stage; for the top two ECO rounds, each followed by a threshold-voltage stage (the second round's edits name cells of chain 8's layout); the slice's views, then `scripts/signoff.sh` (the sign-off command on each level and the project's own checks below; `scripts/signoff.sh slice` and `top` run one part, and the top's part gives the verdict on both). Two branches run side by side on cores of their own: the slice's stages after its base flow, its views and sign-off, and the top's base flow on the base slice's views (the slice's LEF stays the same through its ECOs, which the top's extraction stage compares), then its ECO rounds on the final slice's views. The whole sign-off runs take `SIGNOFF_ARGS` (for example `--record`, after a change that moves the recorded figures). The top's global route with its repair and its detailed route are separate stages, so that a stopped detailed route keeps the repair. A stage runs again only when the content of its inputs changed, and so does every stage that needs it; `CHAIN_ARGS=--dry-run` says which would run and why. An ECO whose detailed route stops with DRT-1231 (a pin without access point) routes again from its saved global route without the wires on the cells of every failing pin (`flow/eco_retry.mk`, up to three times). Each stage runs under a lock of its own, so a second chain in the same checkout waits for a stage that another runs. The state of its runs is given above. |
 
 ## Own checks
 
@@ -60,13 +60,13 @@ These scripts cover what the sign-off command does not measure.
 
 | script | checks | status |
 |---|---|---|
-| `scripts/check_slvt.py` | lists a netlist's or database's cells by threshold flavour and fails on any SLVT instance | passes both levels' synthesized netlists and routed databases (routes 3, slice vt 2, slice ECO 8, top vt 1, top ECO 5, top ECO 6's and ECO 7's threshold-voltage stages, route 4 ECO 2, its threshold-voltage stage and ECO 3); seen to fail on a bad input; passes slice vt 4 and route 4 vt 5; passes chain 6's netlists and databases and chain 7's and chain 8's slice netlists and slice vt 2 |
-| `scripts/check_floorplan.py` | utilization (a routed slice within 53% to 55%, a placed one within 44% to 60%, the top's reported), macro placement and keep-outs, pin sides (each slice's scan ports under that slice), outline and channels, routing layers and scan chains of a placed or routed level | passes chain 6's routed base slice (53.5%) and its placed top, chain 7's routed base slice (54.5%) and slice vt 2 (54.7%), and chain 8's slice vt 2 (54.7%); seen to fail on a routed slice with 366 um2 of buffers taken out (51.8%); the slice of record (vt 4) is at 51.4%, under the band (`signoff/pending`); seen to fail on a bad input before (top place 6's scan ports at the middle of the edge) |
-| `scripts/check_pin_order.py` | the top's north pins against `flow/aft_top/pins.txt` | passes top route 3, top vt 1, top ECO 5, top ECO 6's and ECO 7's threshold-voltage stages, route 4 ECO 2, its threshold-voltage stage and ECO 3 (240 bits); seen to fail on a bad input; passes route 4 vt 5 |
-| `scripts/xcheck/xcheck.py` | a four-state Icarus simulation in which no control output is unknown after reset | passes on commit 5c885a4; passes on the current RTL (chain 6's, chain 7's and chain 8's slice runs) |
-| `scripts/scan/scan_shift.py` | traces every chain of a stitched netlist and shifts a pattern through all of them in Verilator, at both levels | passes the routed databases of slice ECO 8 (4 chains) and of top vt 1, top ECO 5, top ECO 6's and ECO 7's threshold-voltage stages, route 4 ECO 2, its threshold-voltage stage and ECO 3 with slice ECO 8 (20 chains through the routed slices), as it did routes 3; takes the kit's hold buffers (HBnxp67) as buffers since slice ECO 8 put them on the chains; seen to fail on cut, swapped and disabled links; passes slice vt 4 (4 chains) and route 4 vt 5 with slice vt 4 (20 chains); passes chain 6's, chain 7's and chain 8's slice vt 2 (4 chains) |
-| `scripts/flat_timing/flat_timing.py` | both levels' netlists and SPEF in one `sta` session per mode and corner, with the paths across the slice boundary; port budgets count from the top's own registers, as in the top's sign-off run | fails on the runs of slice ECO 8 with top ECO 5 and with top ECO 6's threshold-voltage stage: -21.8 ps setup at SS and -9.7 ps hold at FF in both modes, from the slew at the slices' clock pins (run record "aft_top ECO 5's whole run, flat timing, ECOs 6 and 7"); before the budgets were narrowed to the top's registers, -32.2 ps setup and -64.1 ps hold at SS on slice ECO 8 and top vt 1; on top ECO 7's threshold-voltage stage (clock pins of the outer slices buffered), before and after its whole run, one setup miss of -17.4 ps at SS (scan_in[14] into u_slice3's scan_out[2] register) and hold passes (+6.8 ps at FF); on route 4 ECO 3, 11 setup misses at SS in the functional mode (-15.3 ps worst, TNS -102.4 ps, as on its threshold-voltage stage on ECO 2 with -15.2 ps: nine scan inputs into the slices' first scan registers, the core reset into u_slice3's and u_slice0's reset registers) and hold passes (+8.0 ps at FF; run record "aft_top route 4"); passes on slice vt 4 with route 4 vt 5: setup +14.4 ps at SS (+25.1 ps across the boundary), hold +8.0 ps at FF, in both modes (run record "aft_top route 4") |
-| `scripts/ir_sum.py` | the slice's IR drop added to the top's against 3% of the supply | passes: 1.68% on VDD and 1.83% on VSS from the whole runs of slice ECO 8 and route 4 ECO 3 (the same with its threshold-voltage stage on ECO 2); 1.68% and 1.73% with top ECO 7's threshold-voltage stage (1.68% and 1.73% with top vt 1, top ECO 5 and ECO 6's threshold-voltage stage too) (1.31% and 1.10% from slice vt 2 and top vt 1 without DRC); failed at 3.03% on VSS with an earlier bump list (run record "aft_top grid and ECO 1"); 1.68% on VDD and 1.83% on VSS from the whole runs of slice vt 4 and route 4 vt 5 |
+| `scripts/check_slvt.py` | lists a netlist's or database's cells by threshold flavour and fails on any SLVT instance | passes both levels' synthesized netlists and routed databases of chain 9 (slice vt 2, top vt 2), as it did the earlier databases of record; seen to fail on a bad input |
+| `scripts/check_floorplan.py` | utilization (a routed slice within 53% to 55%, a placed one within 44% to 60%, the top's reported), macro placement and keep-outs, pin sides (each slice's scan ports under that slice), outline and channels, routing layers and scan chains of a placed or routed level | passes chain 9's slice vt 2 (54.7%) and top vt 2; seen to fail on a routed slice with 366 um2 of buffers taken out (51.8%), on the earlier slice of record (vt 4, 51.4%) and on a bad input before (top place 6's scan ports at the middle of the edge) |
+| `scripts/check_pin_order.py` | the top's north pins against `flow/aft_top/pins.txt` | passes chain 9's top vt 2 (240 bits); seen to fail on a bad input |
+| `scripts/xcheck/xcheck.py` | a four-state Icarus simulation in which no control output is unknown after reset | passes on the current RTL (chain 9's slice part) |
+| `scripts/scan/scan_shift.py` | traces every chain of a stitched netlist and shifts a pattern through all of them in Verilator, at both levels | passes chain 9's slice vt 2 (4 chains) and top vt 2 with slice vt 2 (20 chains through the routed slices); takes the kit's hold buffers (HBnxp67) as buffers; seen to fail on cut, swapped and disabled links |
+| `scripts/flat_timing/flat_timing.py` | both levels' netlists and SPEF in one `sta` session per mode and corner, with the paths across the slice boundary; port budgets count from the top's own registers, as in the top's sign-off run | fails on chain 9's slice vt 2 with top vt 2: setup -32.2 ps at SS in the functional mode (TNS -96.5 ps; the scan inputs' feed-through into each slice's `scan_out[3]` placeholder flop), hold -0.8 ps at FF in both modes (`scan_in[7]` into `u_slice1`'s first chain flop), listed in `signoff/pending` (run record "make signoff: the top's second ECO round, both levels recorded"); passed on the earlier databases of record, slice vt 4 with route 4 vt 5 (setup +14.4 ps at SS, hold +8.0 ps at FF), and failed on earlier pairs (run records "aft_top ECO 5's whole run, flat timing, ECOs 6 and 7" and "aft_top route 4"), so it is seen to fail |
+| `scripts/ir_sum.py` | the slice's IR drop added to the top's against 3% of the supply | passes: 1.73% on VDD and 1.76% on VSS from the whole runs of chain 9's slice vt 2 and top vt 2; failed at 3.03% on VSS with an earlier bump list (run record "aft_top grid and ECO 1") |
 | `scripts/power_sources.py` | writes the top's feed points on its M9 straps at the chip's bump grid into the sign-off settings | the same points come out of the frozen outline's grid (top place 6) and of top place 5's |
 | `flow/scripts/check_flow.py` | unconstrained endpoints, constraints that match nothing, illegal macros and unconnected supplies at global placement | in CI |
 
