@@ -23,7 +23,7 @@ technology set-up script   builds the RVT and LVT kit from the installed platfor
 
 No abstract or Liberty view of the top itself is written, and no Makefile target gathers the views in one place.
 
-The views of record come from the signed-off databases of the current RTL, slice vt 2 (``build/aft_slice_vt2``) and the top's vt 2 (``build/aft_top_vt2``), which ``make signoff`` builds (run record "make signoff: the top's second ECO round, both levels recorded"): slices of 117.342 x 181.98 um with the 29-entry decrement pool, in the top's outline of 508.302 x 254.07 um with its pins.
+The views of record come from the last finished databases of the current RTL, slice vt 2 (``build/aft_slice_vt2``) and the top's vt 2 (``build/aft_top_vt2``), which ``make signoff`` builds (run record "make signoff: the top's second ECO round, both levels recorded"): slices of 117.342 x 181.98 um with the 29-entry decrement pool, in the top's outline of 508.302 x 254.07 um with its pins.
 
 The memory macros have typical Liberty views only, derated by 10% at every corner. The Liberty views of the block, and any timing that the chip closes against them, are therefore estimates.
 
@@ -133,7 +133,7 @@ The block uses RVT and LVT cells only, and no SLVT cell appears in any of its vi
 Known limits and open items
 ---------------------------
 
-Both levels of the current RTL are signed off (SIGNOFF PASS on slice vt 2 and on top vt 2 against its views). These limits and open items stand:
+The design is not signed off: the last finished layout (chain 9) reads SIGNOFF PASS on slice vt 2 and on top vt 2 against its views, in whole runs called by hand on chain 8's databases, and fails the project's flat timing. These limits and open items stand:
 
 * The project's flat timing of the pair (both levels' netlists and parasitics in one session) fails: the scan inputs' feed-through into each slice's ``scan_out[3]`` placeholder flop misses setup at SS in the functional mode by up to 32.2 ps (four paths, TNS -96.5 ps), and ``scan_in[7]`` into ``u_slice1``'s first chain flop misses hold at FF by 0.8 ps in both modes. The slices' views give the same paths +3.5 ps of setup at the top.
 * Databases of record before this one (slice vt 4 and the top's route 4 vt 5) hold the 26-entry decrement pool, which with every waiting decrement on one bank could overflow and lose a completion's credit report; a chip must not integrate their views.
