@@ -488,6 +488,12 @@ if { $access_retry } {
     }
   }
 
+  # ECO_EDITS_TCL: a script of further edits, sourced here with the block
+  # in $block; nets whose pins it moves go into eco_extra_nets
+  if { [env_var_exists_and_non_empty ECO_EDITS_TCL] } {
+    source $::env(ECO_EDITS_TCL)
+  }
+
   place_changed $block $before
 
   # Parasitics for the repair: the placement estimate (Steiner trees) for every
@@ -527,6 +533,11 @@ if { $access_retry } {
   if { [env_var_exists_and_non_empty ECO_UNBUFFER] } {
     unbuffer_hold {*}$::env(ECO_UNBUFFER)
   }
+  # ECO_REPAIR_TCL: a script sourced ahead of the repair, for targets of the
+  # repair alone; the constraints are read again after it
+  if { [env_var_exists_and_non_empty ECO_REPAIR_TCL] } {
+    source $::env(ECO_REPAIR_TCL)
+  }
   repair_design -slew_margin 5 -cap_margin 5
   set setup_args {}
   if { [env_var_exists_and_non_empty ECO_SETUP_ARGS] } {
@@ -534,6 +545,11 @@ if { $access_retry } {
   }
   repair_timing -setup -setup_margin 5 -repair_tns 100 {*}$setup_args
   repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
+  if { [env_var_exists_and_non_empty ECO_REPAIR_TCL] } {
+    foreach sdc $eco_sdc_files {
+      source $sdc
+    }
+  }
   report_slack "repair"
   report_checks -path_delay max -group_path_count 5 -digits 1 -format end
   report_checks -path_delay min -group_path_count 5 -digits 1 -format end
