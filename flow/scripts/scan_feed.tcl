@@ -19,11 +19,15 @@
 #    cells that the D pin alone kept go. A first try that moved D to the
 #    first net left the register 80 ps short of its hold, and the round's
 #    repair mended 2 ps of it (RSZ-0064).
-# 2. The feed-through register's D pin, and each first flop's shift input
-#    that the port reaches through buffers alone, get BUFx2 at the pin until
-#    the hold slack at FF reaches feed_hold or head_hold, as long as the
-#    setup slack at SS stays at least head_setup (about 11 ps at FF and
-#    29 ps at SS a buffer).
+# 2. Each first flop's shift input that the port reaches through buffers
+#    alone gets BUFx2 at the pin until its hold slack at FF reaches
+#    head_hold, as long as its setup slack at SS stays at least head_setup
+#    (about 11 ps at FF and 29 ps at SS a buffer). The feed-through
+#    registers get none: the top puts hold buffers of its own ahead of the
+#    slice's scan pins, and a try that padded them too (two BUFx2 at
+#    scan_out[1]'s register) read -15.2 ps of setup at SS in the flat timing
+#    of that slice with the top's first ECO round, where the same path
+#    without them had passed.
 set feed_hold 40.0
 set head_hold 40.0
 set head_setup 80.0
@@ -56,8 +60,8 @@ proc feed_pin { iterm } {
   return [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
 }
 
-# BUFx2 ahead of a pin until its hold slack at FF reaches HOLD, as long as
-# its setup slack at SS stays at least head_setup; the number put in
+# BUFx2 ahead of a pin until its hold slack at FF reaches HOLD_TARGET, as
+# long as its setup slack at SS stays at least head_setup; the number put in
 proc feed_pad { block iterm port hold_target } {
   set sta_pin [feed_pin $iterm]
   set hold [feed_slack $sta_pin min]
@@ -205,8 +209,7 @@ foreach bterm [$block getBTerms] {
     }
   }
 
-  # The feed-through register, then the chain's first flops on the port's buffers
-  incr pad_buffers [feed_pad $block $d_pin $port $feed_hold]
+  # The chain's first flops on the port's buffers
   foreach si $si_pins {
     incr pad_buffers [feed_pad $block $si $port $head_hold]
   }
