@@ -136,5 +136,6 @@ Known limits and open items
 The design is not signed off: the last finished layout (chain 9) reads SIGNOFF PASS on slice vt 2 and on top vt 2 against its views, in whole runs called by hand on chain 8's databases, and fails the project's flat timing. These limits and open items stand:
 
 * The project's flat timing of the pair (both levels' netlists and parasitics in one session) fails: the scan inputs' feed-through into each slice's ``scan_out[3]`` placeholder flop misses setup at SS in the functional mode by up to 32.2 ps (four paths, TNS -96.5 ps), and ``scan_in[7]`` into ``u_slice1``'s first chain flop misses hold at FF by 0.8 ps in both modes. The slices' views give the same paths +3.5 ps of setup at the top.
+* The slice's Liberty views are timed without the constraints' derates: OpenSTA's ``write_timing_model`` sets the derating factors aside while it times the model, and its setup and hold arcs are single values, taken at a port with no driving cell. A path across a slice pin therefore reads more slack at the top against the views than in the flat netlist, by about 5% of its delay inside the slice and of the slice's clock latency. On chain 9's slice vt 2 (reproduced by chain 10), ``scan_in[3]`` into its feed-through register reads +40.3 ps of setup at SS with the derates and +97.6 ps without, and into its first chain flop +27.9 ps of hold at FF with them and +61.5 ps without (a probe on sign-off's extraction, not committed). The project's flat timing applies the derates throughout and is the check on these paths; the top's ECO rounds and its sign-off run read the views' figures.
 * Databases of record before this one (slice vt 4 and the top's route 4 vt 5) hold the 26-entry decrement pool, which with every waiting decrement on one bank could overflow and lose a completion's credit report; a chip must not integrate their views.
 * No abstract or Liberty view of the top is written (see "Delivered views").

@@ -4,7 +4,7 @@ The atomic flow tracker sits beside the scheduler of a server processor's hardwa
 
 ![aft_top of record (chain 9, top vt 2), with the four slices along the south and the M8 and M9 grid](runs/aft_top_chain9.png)
 
-**The design is not signed off.** The requirements' sign-off ("Verification and sign-off") asks for one `make signoff` run that ends with SIGNOFF PASS at every level and every project script passing. The last finished layout, chain 9 (flow at commit 586ceb3, records at commit cdca704; run record "make signoff: the top's second ECO round, both levels recorded"), reads SIGNOFF PASS on slice vt 2 (27 checks: setup +10.8 ps at SS, hold +8.0 ps at FF, clock slew 59.5 ps at TT, 54.7% utilization) and on top vt 2 against slice vt 2's views (29 checks: setup +3.5 ps at SS, hold +9.7 ps at FF, port skew 37.4 ps, clock slew 48.9 ps at TT), but its two whole runs were called by hand on chain 8's databases, and the project's flat timing of the pair fails: setup -32.2 ps at SS in the functional mode (TNS -96.5 ps; the scan inputs' feed-through into the slices' `scan_out[3]` placeholder flops, four paths) and hold -0.8 ps at FF in both modes (`scan_in[7]` into `u_slice1`'s first chain flop). That miss stands in `signoff/pending`. Each slice's decrement pool holds 29 entries since commit b1bcbef, so that one bank's queue can hold all 30 decrements that the completion stop allows for; the same commit sizes the slice at 117.342 x 181.98 um for 54% utilization, and the top keeps its outline of 508.302 x 254.07 um and its pins.
+**The design is not signed off.** The requirements' sign-off ("Verification and sign-off") asks for one `make signoff` run that ends with SIGNOFF PASS at every level and every project script passing. The last finished layout, chain 9 (flow at commit 586ceb3, records at commit cdca704; run record "make signoff: the top's second ECO round, both levels recorded"), reads SIGNOFF PASS on slice vt 2 (27 checks: setup +10.8 ps at SS, hold +8.0 ps at FF, clock slew 59.5 ps at TT, 54.7% utilization) and on top vt 2 against slice vt 2's views (29 checks: setup +3.5 ps at SS, hold +9.7 ps at FF, port skew 37.4 ps, clock slew 48.9 ps at TT), but its two whole runs were called by hand on chain 8's databases, and the project's flat timing of the pair fails: setup -32.2 ps at SS in the functional mode (TNS -96.5 ps; the scan inputs' feed-through into the slices' `scan_out[3]` placeholder flops, four paths) and hold -0.8 ps at FF in both modes (`scan_in[7]` into `u_slice1`'s first chain flop). That miss stands in `signoff/pending`. Each slice's decrement pool holds 29 entries since commit b1bcbef, so that one bank's queue can hold all 30 decrements that the completion stop allows for; the same commit sizes the slice at 117.342 x 181.98 um for 54% utilization, and the top keeps its outline of 508.302 x 254.07 um and its pins. Chain 10 (run record "make signoff from an empty build: the scan inputs' feed-through mended in a second slice ECO round") builds both levels again from an empty `build/` with a second slice ECO round (slice vt 3) that takes each feed-through register's D out of the hold buffers that it shared with the chain's first flop; the project's flat timing of slice vt 3 with top vt 2 on the chain's extractions passes (setup +8.6 ps at SS, hold +8.1 ps at FF), and the chain's sign-off of both levels was running when this was written.
 
 **Layout of the current RTL.** Chain 8 (run record "make signoff from a clean machine: the slices' clock 30 ps late at the top, one top ECO round") built both levels from an empty `build/`: the slice's base flow, threshold-voltage stage, one ECO round for hold and slews and second threshold-voltage stage (slice vt 2); the top's base flow with the slices' port registers clocked 30 ps after the top's registers, one ECO round (slew split, port-register moves and lifts, a named clock lift, two clock buffers resized) and a threshold-voltage stage. That top missed hold at FF by 2.6 ps on three paths, the slew limit on three pins behind two long split trunks and the clock slew limit on one register. Chain 9, on chain 8's databases, gives the top a second ECO round (two repeaters each on the two trunks and on that register's clock, repair on the routed extraction) and a second threshold-voltage stage (top vt 2), then both whole sign-off runs with `--record`.
 
