@@ -77,4 +77,10 @@ The top's stages
 Sign-off
 --------
 
+The chain's ``signoff-slice`` stage (``scripts/signoff.sh slice`` on slice vt 3, twelve jobs on cores 0 to 7, 22 min 13 s)::
+
+  SIGNOFF PASS aft_slice: 28 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults
+
+Setup +11.2 ps at SS and hold +8.1 ps at FF, clock slew 59.5 ps at TT, port skew 58.6 ps, IR drop 0.37%, power 56.7 mW, DRC 0, 70,024 placed cells and 63,793 synthesized, 54.7% utilization; the project's own checks of the slice pass (scan shift through its four chains, the four-state run, the SLVT listings of the synthesized netlist and the routed database, the floorplan check).
+
 RESULT
