@@ -83,4 +83,14 @@ The chain's ``signoff-slice`` stage (``scripts/signoff.sh slice`` on slice vt 3,
 
 Setup +11.2 ps at SS and hold +8.1 ps at FF, clock slew 59.5 ps at TT, port skew 58.6 ps, IR drop 0.37%, power 56.7 mW, DRC 0, 70,024 placed cells and 63,793 synthesized, 54.7% utilization; the project's own checks of the slice pass (scan shift through its four chains, the four-state run, the SLVT listings of the synthesized netlist and the routed database, the floorplan check).
 
+The chain's first ``signoff`` stage (the top's whole run against slice vt 3's views, twelve jobs on cores 0 to 14) read::
+
+  FAIL  lvs          1 of 3 items passed, 377 s
+          fail gds/cells: 1 cells differ between the GDS and the database: aft_slice is not drawn as in its library
+  FAIL  drc          2 of 3 items passed, 1775 s
+          fail gds/cells: 1 cells differ between the GDS and the database: aft_slice is not drawn as in its library
+  SIGNOFF FAIL aft_top (not signed off): 28 passed; failed: drc, lvs; not applicable: frozen, antenna, rebuilt, faults
+
+Top vt 2's GDS held slice vt 2's layout, which its threshold-voltage stage had merged in. The other checks passed: setup +23.9 ps at SS (against slice vt 2's views it was +3.5 ps in chain 9, on the scan inputs' feed-through), hold +9.7 ps at FF, port skew 37.4 ps, clock slew 48.9 ps at TT, IR drop 1.39%, 245.7 mW. The stage was stopped during the top's own checks after it. Commit 8d54960 has ``top-vt2`` time against slice vt 3's views and merge slice vt 3's GDS; the chain then ran ``top-vt2`` and ``signoff`` again.
+
 RESULT
