@@ -23,7 +23,7 @@ technology set-up script   builds the RVT and LVT kit from the installed platfor
 
 No abstract or Liberty view of the top itself is written, and no Makefile target gathers the views in one place.
 
-The views of record come from the last finished databases of the current RTL, slice vt 2 (``build/aft_slice_vt2``) and the top's vt 2 (``build/aft_top_vt2``), which ``make signoff`` builds (run record "make signoff: the top's second ECO round, both levels recorded"): slices of 117.342 x 181.98 um with the 29-entry decrement pool, in the top's outline of 508.302 x 254.07 um with its pins.
+The views of record come from the signed-off databases of the current RTL, slice vt 3 (``build/aft_slice_vt3``) and the top's vt 2 (``build/aft_top_vt2``), which ``make signoff`` builds (run record "make signoff from an empty build: the scan inputs' feed-through mended in a second slice ECO round"): slices of 117.342 x 181.98 um with the 29-entry decrement pool, in the top's outline of 508.302 x 254.07 um with its pins.
 
 The memory macros have typical Liberty views only, derated by 10% at every corner. The Liberty views of the block, and any timing that the chip closes against them, are therefore estimates.
 
@@ -106,7 +106,7 @@ ports                                           clock       outside the block  i
 
 Every port is registered inside the block at the north edge, and ``sched_req*_ready`` comes from a register. No combinational path runs from an input pin to an output pin.
 
-The whole sign-off run of the top of record (top vt 2 against slice vt 2's views) reads the mean clock arrival at the top's registers 764.3 ps after ``core_clk`` at SS, 571.2 ps at TT and 462.7 ps at FF, and 314.6, 248.1 and 209.6 ps after ``mesh_clk``; the spread of arrivals at the port registers is 37.4 ps at most (limits 62.5 ps on ``core_clk`` and 50 ps on ``mesh_clk``), and the clock slew at the registers 48.9 ps at TT. Inside a slice the clock reaches the registers 397 ps after the slice's ``clk`` pin at SS, 292 ps at TT and 233 ps at FF (sign-off's mean arrival in the slice's whole run), and its port registers 291 to 391 ps after it at SS on chain 6's slice vt 2, the range that the slice's Liberty views give as the clock pin's tree paths. The top puts buffers on each slice's clock wire after its tree so that the slice's port registers clock about 30 ps after the top's registers; on chain 8's base top the slices' clock pins see the clock 423 to 448 ps after ``core_clk`` at SS (a probe on sign-off's extraction; not measured again after the top's ECO rounds, which leave the slices' clock wires alone).
+The whole sign-off run of the top of record (chain 10's top vt 2 against slice vt 3's views) reads the mean clock arrival at the top's registers 764.3 ps after ``core_clk`` at SS, 571.2 ps at TT and 462.7 ps at FF, and 314.6, 248.1 and 209.6 ps after ``mesh_clk``; the spread of arrivals at the port registers is 37.4 ps at most (limits 62.5 ps on ``core_clk`` and 50 ps on ``mesh_clk``), and the clock slew at the registers 48.9 ps at TT. Inside a slice the clock reaches the registers 397 ps after the slice's ``clk`` pin at SS, 292 ps at TT and 233 ps at FF (sign-off's mean arrival in the slice's whole run), and its port registers 291 to 391 ps after it at SS on chain 6's slice vt 2, the range that the slice's Liberty views give as the clock pin's tree paths. The top puts buffers on each slice's clock wire after its tree so that the slice's port registers clock about 30 ps after the top's registers; on chain 8's base top the slices' clock pins see the clock 423 to 448 ps after ``core_clk`` at SS (a probe on sign-off's extraction; not measured again after the top's ECO rounds, which leave the slices' clock wires alone).
 
 Scan
 ----
@@ -133,9 +133,8 @@ The block uses RVT and LVT cells only, and no SLVT cell appears in any of its vi
 Known limits and open items
 ---------------------------
 
-The design is not signed off: the last finished layout (chain 9) reads SIGNOFF PASS on slice vt 2 and on top vt 2 against its views, in whole runs called by hand on chain 8's databases, and fails the project's flat timing. These limits and open items stand:
+Both levels of the current RTL are signed off in one ``make signoff`` run (chain 10: SIGNOFF PASS on slice vt 3 and on top vt 2 against its views, every project script passing, the flat timing of the pair among them). These limits and open items stand:
 
-* The project's flat timing of the pair (both levels' netlists and parasitics in one session) fails: the scan inputs' feed-through into each slice's ``scan_out[3]`` placeholder flop misses setup at SS in the functional mode by up to 32.2 ps (four paths, TNS -96.5 ps), and ``scan_in[7]`` into ``u_slice1``'s first chain flop misses hold at FF by 0.8 ps in both modes. The slices' views give the same paths +3.5 ps of setup at the top.
 * The slice's Liberty views are timed without the constraints' derates: OpenSTA's ``write_timing_model`` sets the derating factors aside while it times the model, and its setup and hold arcs are single values, taken at a port with no driving cell. A path across a slice pin therefore reads more slack at the top against the views than in the flat netlist, by about 5% of its delay inside the slice and of the slice's clock latency. On chain 9's slice vt 2 (reproduced by chain 10), ``scan_in[3]`` into its feed-through register reads +40.3 ps of setup at SS with the derates and +97.6 ps without, and into its first chain flop +27.9 ps of hold at FF with them and +61.5 ps without (a probe on sign-off's extraction, not committed). The project's flat timing applies the derates throughout and is the check on these paths; the top's ECO rounds and its sign-off run read the views' figures.
 * Databases of record before this one (slice vt 4 and the top's route 4 vt 5) hold the 26-entry decrement pool, which with every waiting decrement on one bank could overflow and lose a completion's credit report; a chip must not integrate their views.
 * No abstract or Liberty view of the top is written (see "Delivered views").

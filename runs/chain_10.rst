@@ -59,7 +59,7 @@ Tries of the second slice ECO round
 2. The edits above with two BUFx2 also at ``scan_out[1]``'s register, whose hold read 28.9 ps (commit ac394ab): routed with no marker, setup +11.2 ps at SS and hold +8.1 ps at FF on OpenRCX. Its flat timing with the top's first ECO round (``chain_top_eco_rc``) read -15.2 ps of setup at SS on ``scan_in[1]`` into ``u_slice0``'s feed-through register: the top puts five buffers of its own ahead of that pin, and the two more cost 57 ps at SS. The same run read -14.7 ps on four paths from ``u_slice0`` into the crossbar and -10.8 ps of hold at FF on eight, which the top's second ECO round had mended in chain 9. Its threshold-voltage stage swapped nothing; its sign-off was stopped.
 3. The feed-through registers get no buffer (commit 3830de2), the round of record (``build/aft_slice_eco2``): the edits moved one register (``scan_out[3]``'s, from 12 cells to 8 from its port), removed the two buffers that its D pin alone kept and put six BUFx2 at four first flops, and the repair put in one hold buffer, routed with no marker; setup +11.2 ps at SS and hold +8.1 ps at FF on OpenRCX. The threshold-voltage stage (slice vt 3) swapped nothing.
 
-Flat timing of slice vt 3 with top vt 2, from the chain's extractions (``build/signoff/chain_slice_eco2_rc`` and ``chain_top_eco2_rc``; top vt 2 swapped no cell of its ECO round), ahead of the chain's own run::
+Flat timing of slice vt 3 with top vt 2, from the chain's extractions (``build/signoff/chain_slice_eco2_rc`` and ``chain_top_eco2_rc``; top vt 2 swapped no cell of its ECO round), ahead of the chain's own run, which read the same table::
 
   mode   corner  setup WNS        TNS   hold WNS        TNS  cross setup  cross hold  seconds
   func   SS            8.6        0.0       21.6        0.0          8.6        38.8      338
@@ -93,4 +93,17 @@ The chain's first ``signoff`` stage (the top's whole run against slice vt 3's vi
 
 Top vt 2's GDS held slice vt 2's layout, which its threshold-voltage stage had merged in. The other checks passed: setup +23.9 ps at SS (against slice vt 2's views it was +3.5 ps in chain 9, on the scan inputs' feed-through), hold +9.7 ps at FF, port skew 37.4 ps, clock slew 48.9 ps at TT, IR drop 1.39%, 245.7 mW. The stage was stopped during the top's own checks after it. Commit 8d54960 has ``top-vt2`` time against slice vt 3's views and merge slice vt 3's GDS; the chain then ran ``top-vt2`` and ``signoff`` again.
 
-RESULT
+The second ``signoff`` stage (53 min 7 s: the top's whole run against slice vt 3's views, then the checks across both levels and the verdict)::
+
+  SIGNOFF PASS aft_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+Setup +23.9 ps at SS and hold +9.7 ps at FF, port skew 37.4 ps, clock slew 48.9 ps at TT, IR drop 1.39%, 245.7 mW, DRC 0, 46,870 placed cells and 43,256 synthesized, mutants 93.3% and 95%. The mean clock arrival at the top's registers is 764.3, 571.2 and 462.7 ps after ``core_clk`` at SS, TT and FF, and 314.6, 248.1 and 209.6 ps after ``mesh_clk``. The project's own checks of the top pass: scan shift through the 20 chains with the routed slices, the SLVT listings, pin order, the floorplan check, the flat timing of the pair (setup +8.6 ps at SS and hold +8.1 ps at FF; 8.6 ps on ``scan_in[1]`` into ``u_slice0`` and ``scan_in[14]`` into ``u_slice3``) and the IR sum (1.73% on VDD and 1.76% on VSS).
+
+``aft_top_chain10.png`` is the flow's final image of top vt 2.
+
+Not run or not done
+-------------------
+
+* Chain 10 reproduced chain 8's and chain 9's stages, whose top ECO rounds name cells of that layout; they hold only while every stage ahead of them reads the same inputs at the same thread counts.
+* The slice's views are still timed without the derates (see the integration notes' open items); the flat timing is the check on the paths across the slice boundary.
+* ``runs/signoff.csv`` was not recorded again: slice vt 3 and top vt 2 passed ``record`` against chain 9's rows. ``signoff/pending`` loses its flat-timing row after this run, so a later ``make signoff`` in this ``build/`` runs the ``signoff`` stage again.
