@@ -1,7 +1,7 @@
 make signoff from an empty build: the scan inputs' feed-through mended in a second slice ECO round
 ================================================================================================
 
-Chain 10 is ``make signoff`` from an empty ``build/`` on a machine that kept nothing of chain 9, the slice at eight threads on cores 0 to 7 and the top at seven threads on cores 8 to 14. It was called in parts in one checkout, each call waiting on the stages that another ran through their locks: ``CHAIN_ARGS="--until top-finish"`` (both base flows), ``--until slice-vt2``, ``--until top-vt2``, ``--until slice-views3`` and, last, the whole chain with ``SIGNOFF_CPUS=0-14 SIGNOFF_JOBS=12``. The second slice ECO round was stopped twice and run again with changed scripts, as below; no other stage ran twice.
+Chain 10 is ``make signoff`` from an empty ``build/`` on a machine that kept nothing of chain 9, the slice at eight threads on cores 0 to 7 and the top at seven threads on cores 8 to 14. It was called in parts in one checkout, each call waiting on the stages that another ran through their locks: ``CHAIN_ARGS="--until top-finish"`` (both base flows), ``--until slice-vt2``, ``--until top-vt2``, ``--until slice-views3`` and, last, the whole chain with ``SIGNOFF_CPUS=0-14 SIGNOFF_JOBS=12``. The second slice ECO round ran three times with changed scripts, and ``top-vt2`` and ``signoff`` twice (the second time with ``TOP_CPUS=0-14``), as below; no other stage ran twice.
 
 Stage times, from the chain's own lines::
 
