@@ -133,7 +133,7 @@ The block uses RVT and LVT cells only, and no SLVT cell appears in any of its vi
 Known limits and open items
 ---------------------------
 
-Both levels of the current RTL are signed off in one ``make signoff`` run (chain 10: SIGNOFF PASS on slice vt 3 and on top vt 2 against its views, every project script passing, the flat timing of the pair among them). These limits and open items stand:
+Both levels of the current RTL are signed off by ``make signoff`` from an empty ``build/`` (chain 10, whose record lists the stages that ran twice: SIGNOFF PASS on slice vt 3 and on top vt 2 against its views, every project script passing, the flat timing of the pair among them). These limits and open items stand:
 
 * The slice's Liberty views are timed without the constraints' derates: OpenSTA's ``write_timing_model`` sets the derating factors aside while it times the model, and its setup and hold arcs are single values, taken at a port with no driving cell. A path across a slice pin therefore reads more slack at the top against the views than in the flat netlist, by about 5% of its delay inside the slice and of the slice's clock latency. On chain 9's slice vt 2 (reproduced by chain 10), ``scan_in[3]`` into its feed-through register reads +40.3 ps of setup at SS with the derates and +97.6 ps without, and into its first chain flop +27.9 ps of hold at FF with them and +61.5 ps without (a probe on sign-off's extraction, not committed). The project's flat timing applies the derates throughout and is the check on these paths; the top's ECO rounds and its sign-off run read the views' figures.
 * Databases of record before this one (slice vt 4 and the top's route 4 vt 5) hold the 26-entry decrement pool, which with every waiting decrement on one bank could overflow and lose a completion's credit report; a chip must not integrate their views.

@@ -4,7 +4,7 @@ The atomic flow tracker sits beside the scheduler of a server processor's hardwa
 
 ![aft_top of record (chain 10, top vt 2), with the four slices along the south and the M8 and M9 grid](runs/aft_top_chain10.png)
 
-**Both levels of the current RTL are signed off in one `make signoff` run.** Chain 10 (run record "make signoff from an empty build: the scan inputs' feed-through mended in a second slice ECO round") built both levels from an empty `build/` and ends with SIGNOFF PASS on slice vt 3 (28 checks: setup +11.2 ps at SS, hold +8.1 ps at FF, clock slew 59.5 ps at TT, 54.7% utilization) and on top vt 2 against slice vt 3's views (30 checks: setup +23.9 ps at SS, hold +9.7 ps at FF, port skew 37.4 ps, clock slew 48.9 ps at TT), and every project script passes, the flat timing of the pair among them (setup +8.6 ps at SS, hold +8.1 ps at FF). Its second slice ECO round takes each scan input's feed-through register out of the hold buffers that it shared with the chain's first flop, which had left chain 9's pair (flow at commit 586ceb3) 32.2 ps short of setup in the flat timing. Each slice's decrement pool holds 29 entries since commit b1bcbef, so that one bank's queue can hold all 30 decrements that the completion stop allows for; the same commit sizes the slice at 117.342 x 181.98 um for 54% utilization, and the top keeps its outline of 508.302 x 254.07 um and its pins.
+**Both levels of the current RTL are signed off by `make signoff` from an empty `build/`.** Chain 10 (run record "make signoff from an empty build: the scan inputs' feed-through mended in a second slice ECO round") built both levels from an empty `build/`, in calls of the chain in one checkout during which the second slice ECO round and the top's last stage were changed and run again (the record lists them), and ends with SIGNOFF PASS on slice vt 3 (28 checks: setup +11.2 ps at SS, hold +8.1 ps at FF, clock slew 59.5 ps at TT, 54.7% utilization) and on top vt 2 against slice vt 3's views (30 checks: setup +23.9 ps at SS, hold +9.7 ps at FF, port skew 37.4 ps, clock slew 48.9 ps at TT), and every project script passes, the flat timing of the pair among them (setup +8.6 ps at SS, hold +8.1 ps at FF). Its second slice ECO round takes each scan input's feed-through register out of the hold buffers that it shared with the chain's first flop, which had left chain 9's pair (flow at commit 586ceb3) 32.2 ps short of setup in the flat timing. Each slice's decrement pool holds 29 entries since commit b1bcbef, so that one bank's queue can hold all 30 decrements that the completion stop allows for; the same commit sizes the slice at 117.342 x 181.98 um for 54% utilization, and the top keeps its outline of 508.302 x 254.07 um and its pins.
 
 **Layout of the current RTL.** Chain 10 runs the slice's base flow, a threshold-voltage stage, one ECO round for hold and slews and a second threshold-voltage stage (slice vt 2), then a second ECO round for the paths from the scan inputs (`flow/scripts/scan_feed.tcl`, `flow/scripts/eco_input_margins.tcl`) and a third threshold-voltage stage (slice vt 3); the top's base flow on the base slice's views, with the slices' port registers clocked 30 ps after the top's registers, then two ECO rounds, each followed by a threshold-voltage stage (top vt 2); the rounds time against slice vt 2's views and the last stage against slice vt 3's, whose GDS it merges. The top's ECO rounds name cells of the layout that its base flow gives at seven threads (chain 8's, which chain 10 built again and read the same figures from); they run at this commit, and a change ahead of them needs the names found again.
 
